@@ -48,7 +48,8 @@ Ports
      - out
      - 20 x L
      - ``clk``
-     - lane l at [20l+19:20l]; lane 0 at the west end
+     - lane l at [20l+19:20l]; lane 0 at the west end; bits [20l+19:20l+18]
+       are always 0 (the pixel fits 18 bits)
    * - south
      - ``pix_ready``
      - in
@@ -287,9 +288,9 @@ Where requests meet
      - outcome
    * - table write (part 3) and a row's sequencer reads
      - decided in the first cycle that the arbiter gives the write: ERROR and
-       table unchanged if any row is in progress, any lane stage holds a beat,
-       or a write-back is pending in that cycle; otherwise written, and every
-       later read sees it
+       table unchanged if a row is in progress, a stage of the addressed lane
+       holds a beat, or its write-back is pending in that cycle; otherwise
+       written, and every later read sees it
    * - table write and the first beat of a new row, in the same cycle or after
      - the sequencer read wins the cycle, the write is decided in a later cycle
        and answers ERROR

@@ -227,10 +227,12 @@ and ``col_ready`` high).
      - ``yl * ratio`` split over two stages, round, shift by 10
    * - E9
      - blend setup
-     - region, ``w``, ``diff``, sign error and new ratio
+     - region, ``diff``, sign error and new ratio; the weight scaled to 13
+       bits as ``w * 2^(13-k)`` (0 outside the overlap)
    * - E10, E11
      - blend
-     - ``w * diff`` split over two stages, round, shift by ``k``
+     - scaled weight times ``diff``, split over two stages, round, shift by
+       13
    * - E12
      - sum and output
      - ``yh + term``, region select, saturate, into the ``pix_data`` port
@@ -240,10 +242,18 @@ The ISP takes the pixel on the edge after E12, so the latency from the column
 handshake to the pixel handshake is 13 core cycles without stalls. The limit
 is 14. A stage added later must be paid for by merging two others.
 
-Each multiply is split across its two stages by hand: the first stage forms and
-reduces the partial products into two rows, the second adds them and rounds. No
-stage holds more than one multiply. The column's 64-bit entry travels with the
-column down to E9, where the new ratio replaces the old.
+Each multiply is split across its two stages by hand: the first stage forms
+narrower partial products and registers them, the second adds them and rounds.
+No stage holds more than one multiply. The column's 64-bit entry travels with
+the column down to E9, where the new ratio replaces the old.
+
+The blend shifts the weight instead of the product. With ``v = w * 2^(13-k)``,
+``(v * diff + 4096) >> 13`` equals ``(w * diff + R) >> k`` for every ``k`` from 0
+to 13, so E11 needs a fixed shift and E9 a 13-bit one.
+
+The pixel never exceeds 18 bits, because ``lo`` is at most 262,112 and the blend
+lies between ``yh`` and ``lo``. The 18-bit and 20-bit saturations therefore never
+act, and the two top bits of every lane's ``pix_data`` are 0.
 
 At full rate a row takes 512 cycles and the pixel bus carries one beat every
 cycle.
@@ -254,8 +264,12 @@ SRAM sequencing
 Every lane holds a copy of the sequencer: a beat counter (0 to 511) that counts
 accepted beats and wraps at the end of a row. All copies see the same beats, so
 they stay equal. An even beat loads the read strobe for word ``b / 2`` on E0. The
-odd beat that follows uses the same word, from the word register, and starts
-no read. Reads therefore take the cycles of even beats, and at full rate every
+odd beat that follows uses the same word, from a word register, and starts no
+read. ``rd_out`` is captured on the edge after every sequencer read, frozen or
+not, into one of two word registers chosen by the word's least significant bit.
+During a freeze the next even beat's read can land before the odd beat of the
+previous word has left E2, and with two registers a word is never overwritten
+before both of its columns have moved to E3. Reads therefore take the cycles of even beats, and at full rate every
 other cycle is free.
 
 Each lane arbitrates its macro every cycle, in this order:
@@ -291,18 +305,21 @@ a readout gap or during a stall never replaces a word that a column still
 needs. The freeze holds only the sequencer's reads and the write-back, so table
 accesses go on while the ISP stalls.
 
-The datapath is busy while a row is in progress (beat counter not 0), while any
-stage of any lane holds a beat (E0 to E12), or while a write-back is pending.
+A lane is busy while a row is in progress (beat counter not 0), while any of its
+stages holds a beat (E0 to E12), or while its write-back is pending. Every lane
+sees the same beats, so only the write-back differs between lanes. The
+datapath is busy while any lane is busy.
 
 - A table write is decided in the cycle in which it would drive the macro, that
-  is, in the first cycle that the arbiter gives it. If the datapath is busy in
-  that cycle, the write is refused with ERROR and the table is unchanged.
+  is, in the first cycle that the arbiter gives it. If the addressed lane is busy
+  in that cycle, the write is refused with ERROR and the table is unchanged.
+  Another lane's write-back never touches this lane's macro.
   Otherwise the word is written. A write that meets the first read of a new
   row is therefore refused, never undone by that row's write-back.
 - A table read does a fresh read of the word in the first cycle that the
   arbiter gives it, and returns the addressed 32-bit part. It is allowed while
-  the datapath is busy. A write-back of the same word that is still pending
-  lands after it, so the read returns the word as it stood in the macro.
+  the datapath is busy. A pending write-back wins the cycle ahead of it, so the
+  read returns the word as the macro holds it in the read cycle.
 - If no cycle is given within 512 core cycles of the request reaching the core,
   the access ends with ERROR and changes nothing. This happens when back-to-back
   rows adapt every word, since every free cycle then carries a write-back.

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/hdr_stitch/base/1_synth.v"
+synth = "build/flow/results/asap7/hdr_stitch/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hdr_stitch/base/6_final.odb"
 gds = "build/flow/results/asap7/hdr_stitch/base/6_final.gds"
 
@@ -23,3 +23,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.*"]
+to = ["u_core_ctrl.u_sync_*.stage1"]
+reason = "request and apply toggles, the fabric reset level and the core reset echo, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.*"]
+to = ["u_ahb_slave.u_sync_*.stage1"]
+reason = "acknowledge toggles, core busy, the core reset level and the fabric reset echo, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronised on both edges by reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses reset_sync, so the tester drives each reset pin as a plain input of the registers that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_*", "u_ahb_slave.staging", "u_ahb_slave.table_live", "u_ahb_slave.apply_pending",
+        "u_ahb_slave.adapt_en", "u_ahb_slave.bp*", "u_ahb_slave.base*", "u_ahb_slave.t_lo", "u_ahb_slave.ovl_k", "u_ahb_slave.step"]
+reason = "request fields, live marks and the parameter set, held by the fabric side and taken under enables that follow the synchronised request and apply toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.response_error", "u_core_ctrl.response_data"]
+reason = "the response, held by the core side until the next request and taken under the synchronised acknowledge toggle"
+
+[[allow]]
+what = "constant_output"
+names = ["pix_data[18]", "pix_data[19]", "pix_data[38]", "pix_data[39]", "pix_data[58]", "pix_data[59]", "pix_data[78]", "pix_data[79]", "pix_data[98]", "pix_data[99]", "pix_data[118]", "pix_data[119]", "pix_data[138]", "pix_data[139]", "pix_data[158]", "pix_data[159]"]
+reason = "the pixel fits 18 bits, so bits 18 and 19 of every lane are always 0 (specification, Pipeline and latency)"
