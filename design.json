@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=bubbles +seed=2",
+      "+test=table +seed=3",
+      "+test=apply +seed=4",
+      "+test=commit +seed=5",
+      "+test=adapt_busy",
+      "+test=reset_core +seed=6",
+      "+test=reset_fabric +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=reset_replay +seed=9",
+      "+test=corners +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

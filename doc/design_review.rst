@@ -27,8 +27,9 @@ First review
      - serious
      - Sequencer reads load the word registers, table reads their own
        read-data register.
-     - bench ``+test=table``: reads in readout gaps and during stalls, pixels
-       checked bit-exact, table read back
+     - bench ``+test=table``, ``+test=stalls`` and ``+test=bubbles``: reads in
+       readout gaps and during stalls, pixels checked bit-exact, table read
+       back
    * - DR-2
      - Counted handshake to handshake, an E0 to E13 pipeline is 14 cycles, so
        the spare cycle did not exist.
@@ -61,16 +62,17 @@ First review
      - serious
      - Each handshake end is reset by its own reset, the other side's reset
        and the echo of its own; an access in progress ends with ERROR.
-     - bench ``+test=reset_core`` and ``+test=reset_fabric``: a reset in each
-       cycle of a table read and write, then the first access checked
+     - bench ``+test=reset_core``, ``+test=reset_fabric``,
+       ``+test=reset_both`` and ``+test=reset_replay``: a reset in each cycle
+       of a table read and write, then the first access checked
    * - DR-6
      - A write accepted in blanking loses the macro to the next row's first
        read and lands after it; the row's write-back then undoes it.
      - serious
      - A write is decided in the cycle in which it would drive the macro and
        is refused while the datapath is busy.
-     - bench ``+test=apply``: part-3 commit in each cycle around a row's first
-       beat, each outcome ERROR and unchanged or OKAY and seen by the row
+     - bench ``+test=commit``: part-3 commit in each cycle around a row's
+       first beat, each outcome ERROR and unchanged or OKAY and seen by the row
    * - DR-7
      - With ``pix_ready`` low at start-up the ready copy holds the SRAM strobe
        low and a table write never completes.
@@ -159,4 +161,4 @@ Second review
      - The core's handshake end stays in reset until the echo of its reset
        returns from the fabric side, so both toggles stand at 0 first; the
        minimum length only has to make the reset visible to ``hclk``.
-     - bench ``+test=reset_core``
+     - bench ``+test=reset_replay``

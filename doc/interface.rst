@@ -142,14 +142,14 @@ two-cycle response (``hresp`` high with ``hreadyout`` low, then with
      - wait states
      - response
    * - register write
-     - 0
+     - 0 (``OVL_K``: 1)
      - OKAY, or ERROR as listed below
    * - register read
      - 1
      - OKAY, or ERROR for an unmapped address
    * - table write, parts 0 to 2
      - 0
-     - OKAY (staging only)
+     - OKAY (staging only), ERROR while ``core_in_reset`` is 1
    * - table write, part 3
      - until the core answers
      - OKAY when written, ERROR when refused
@@ -259,8 +259,12 @@ that was last applied ("Global parameters and apply" in the specification).
   the apply.
 - ``core_busy`` is the datapath's busy level, passed through a synchroniser,
   so it lags the core by a few cycles.
-- ``core_in_reset`` is 1 from the fabric side's view of a core reset until the
-  handshake ends are clear again.
+- ``core_in_reset`` is 1 from the fabric side's view of a core reset until
+  both toggle pairs of the request and apply channels stand equal again after
+  it. Table accesses, staging writes and ``APPLY`` answer ERROR meanwhile.
+- ``OVL_K`` takes one wait state, because ``hwdata`` is not known on the
+  address edge and an ERROR response needs ``hreadyout`` low in its first
+  cycle.
 
 Coefficient tables
 ~~~~~~~~~~~~~~~~~~
@@ -273,7 +277,8 @@ bits [95:64] and part 3 bits [127:96] (the odd column's entry).
 Writes to parts 0 to 2 load a staging register, whatever lane and word they
 name. A write to part 3 commits the three staged parts and its own data as one
 word at the lane and word it names. Software writes parts 0, 1, 2 and 3 of a
-word in that order. The staging register resets to 0 on a fabric reset.
+word in that order. The staging register and the parameter registers reset to
+0 on a fabric reset, once the core side has returned it.
 
 A table read reads the word afresh from the macro and returns the addressed
 part. The macro contents are not reset.

@@ -34,8 +34,8 @@ Parameters
      - 8 to 10
      - lanes, macros and columns per beat
    * - ``SCAN_CHAINS``
-     - 16
-     - 1 and up
+     - 22
+     - 2 and up
      - scan chains (``scan_in``, ``scan_out`` width)
 
 A row holds ``512 x LANES`` columns (4,096 at eight lanes) and takes 512 beats.
@@ -354,6 +354,13 @@ apply is pending: parameter writes and a second apply request are answered with
 ERROR and change nothing, so the registers that the core copies are stable
 while it copies them. The pending state is readable in ``STATUS``.
 
+The apply decision reads a registered OR of the lanes' busy levels, so a beat
+accepted on the edge after the lanes go idle is not seen by it. Each lane
+registers the apply pulse once and copies the set on the next edge, which is
+the edge before that beat's segment stage (E4) first reads the breakpoints, so
+the beat uses the new set. The path has no spare register: one more on the
+apply pulse would give that beat the old set.
+
 The core's parameter copies reset to zero on a core reset, and the ``hclk``
 registers reset to zero on a fabric reset. After a core reset alone the
 parameters must be applied again.
@@ -500,3 +507,17 @@ M5 to M7 (M5 also crosses every macro to reach its M4 supply pins) and a mesh on
 M8 and M9, whose straps are the block's supply pins. Static IR drop must stay
 within 2% of the supply at SS, with 3 mW added for each macro. Flops and clock
 buffers are LVT, and SLVT is held to 32% of the cells.
+
+Size
+----
+
+The plan estimated about 50,000 cells at eight lanes and allowed ``LANES`` from 8
+to 10 to come nearest that figure. The first synthesis of the full block at
+eight lanes gave 78,251 cells (10,703 um2 of standard cells, 15,422 flops), so
+eight lanes is already the nearest setting and ``LANES`` stays at 8. The planned
+size is corrected to about 80,000 cells. Most of the difference lies in the
+flops that the pipeline needs (each lane carries its 64-bit entries from E3 to
+E9, two word registers, the macro's write-data register and the write-back
+word) and in one inverter for each flop, because the ASAP7 flops used have
+only an inverted output. The figures come from the flow's synthesis report
+(runs/ names the run).

@@ -1,6 +1,6 @@
 module hdr_stitch #(
   parameter int LANES = 8,
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 22
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

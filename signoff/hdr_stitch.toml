@@ -7,6 +7,11 @@ synth = "build/flow/results/asap7/hdr_stitch/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hdr_stitch/base/6_final.odb"
 gds = "build/flow/results/asap7/hdr_stitch/base/6_final.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -63,3 +68,8 @@ reason = "the response, held by the core side until the next request and taken u
 what = "constant_output"
 names = ["pix_data[18]", "pix_data[19]", "pix_data[38]", "pix_data[39]", "pix_data[58]", "pix_data[59]", "pix_data[78]", "pix_data[79]", "pix_data[98]", "pix_data[99]", "pix_data[118]", "pix_data[119]", "pix_data[138]", "pix_data[139]", "pix_data[158]", "pix_data[159]"]
 reason = "the pixel fits 18 bits, so bits 18 and 19 of every lane are always 0 (specification, Pipeline and latency)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so only htrans[1] is decoded"
