@@ -1,0 +1,36 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+
+# design
+export DESIGN_NAME = hdr_stitch
+export PLATFORM = asap7
+export NUM_CORES = 8
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export CLOCK_PORTS = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(c['port'] for c in json.load(open('$(DESIGN_JSON)'))['clocks']))")
+export RESET_PORTS = $(shell $(PYTHON_EXE) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(r['port'] if isinstance(r, dict) else r for r in [d.get('reset')] + (d.get('more_resets') or []) if r))")
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# the constraints drive inputs from BUFx2_ASAP7_75t_R, so RVT buffers are read but never used
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL ?= 0
+export SKIP_REPORT_METRICS = 1
+
+# floorplan and placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export CORE_UTILIZATION_TARGET = 0.54
+export TAP_DISTANCE = 30
+export PLACE_DENSITY = 0.52
+export SCAN_MAX_LENGTH = 800
+export CHANNEL_GROWTH = 1.15
