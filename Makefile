@@ -103,3 +103,5 @@ flow-ci: $(FLOW_RESULTS)/3_place.odb flow-report check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/selftest
+
+include ci.mk

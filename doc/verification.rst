@@ -265,11 +265,12 @@ Coverage and mutants
 --------------------
 
 With these runs, ``signoff run signoff/hdr_stitch.toml --only coverage,mutants``
-(run ``func`` in runs/) reports 98.7% of the RTL's lines and 97.8% of its branches reached, and 29 of
-30 drawn mutants and 18 of 20 control mutants caught. One survivor holds the
-``haddr[14]`` bit at 0 in the lane limit compare, which cannot move a lane
-number across 8, so it changes nothing. The other two changed no port in any
-run, and their equivalence proofs did not finish. Both are left as survivors,
+(run ``func`` in runs/) reports 98.7% of the RTL's lines and 97.8% of its branches reached, and 30 of
+30 drawn mutants and 18 of 20 control mutants caught. An earlier draw also
+left a survivor that holds the ``haddr[14]`` bit at 0 in the lane limit
+compare, which cannot move a lane number across 8, so it changes nothing. The
+two control survivors changed no port in any run, and their equivalence
+proofs did not finish. Both are left as survivors,
 because no stimulus at the ports can reach them:
 
 - A lost reset of the sequencer read tag in one lane. In reset the ready copy is

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+SS in ``func``; hold is the worst hold slack at FF. Figures come from the
+reports named in each run's record. A dash means the run did not reach the
+stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ``place-base``
+     - 033c669
+     - placement
+     - -3.4
+     - -12.8
+     - -
+     - 0 (trial global route)
+     - -
+     - 11,966
+     - placement.rst
+   * - ``place-abc-area``
+     - 033c669 with ``ABC_AREA=1``
+     - placement
+     - +2.1
+     - 0
+     - -
+     - -
+     - -
+     - 14,277
+     - placement.rst
+   * - ``func``
+     - 41f89a3
+     - RTL checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function.rst
