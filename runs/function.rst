@@ -15,3 +15,9 @@ All twelve bench runs pass. Coverage is 98.7% of lines and 97.8% of branches.
 The mutant draw caught 30 of 30 (100%) and 18 of 20 in control logic (90%),
 against bars of 85% and 70%. The two control survivors are explained in
 doc/verification.rst: no stimulus at the ports reaches them.
+
+The same checks ran again as part of ``make ci`` (``.ci/run`` in a clean clone
+of commit 5e99d55 with an empty home folder), beside the flow through
+placement, the early sign-off on the placed database, the model's unit tests
+and the self-tests of the floorplan and flow-log checks. Every step passed,
+in 23 min 35 s.

@@ -49,3 +49,13 @@ stage that gives the figure.
      - -
      - -
      - function.rst
+   * - ``ci``
+     - 5e99d55
+     - placement, in a clean clone
+     - -3.4
+     - -12.8
+     - -
+     - -
+     - -
+     - 11,966
+     - function.rst
