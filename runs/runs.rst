@@ -59,3 +59,13 @@ stage that gives the figure.
      - -
      - 11,966
      - function.rst
+   * - ``placed-logic``
+     - 5e99d55
+     - placement (logic checks)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - logic.rst

@@ -48,12 +48,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, synchronised on both edges by reset_sync in their own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses reset_sync, so the tester drives each reset pin as a plain input of the registers that it resets"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_*", "u_ahb_slave.staging", "u_ahb_slave.table_live", "u_ahb_slave.apply_pending",
         "u_ahb_slave.adapt_en", "u_ahb_slave.bp*", "u_ahb_slave.base*", "u_ahb_slave.t_lo", "u_ahb_slave.ovl_k", "u_ahb_slave.step"]
