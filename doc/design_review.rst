@@ -94,14 +94,17 @@ First review
      - serious
      - The budget counts derate and driver; a strong trunk driver on
        double-width M6; SLVT clock cells allowed within the cap.
-     - open: insertion-delay script on the tree and routed databases
+     - ``make check-insertion`` (scripts/clock_insertion.tcl) at SS on the
+       routed database, every flop and macro clock pin; figure in runs/
    * - DR-10
      - Gated port registers arrive one gate delay after the ungated ones,
        against a 30 ps window.
      - serious
      - Every gate output net is listed for the tree builder; ungated port
        registers get a matched delay.
-     - open: signoff clocks check and port-skew script
+     - signoff ``clocks`` check (against the mean of all sinks) and
+       ``make check-port-skew`` (scripts/port_skew.tcl), which holds the port
+       registers to 30 ps of their own mean at SS and FF
    * - DR-11
      - About 12,000 flops put the cells near 8,200 um2 after scan, and two
        lanes in a 25 um channel reach about 70% before growth.
@@ -114,7 +117,8 @@ First review
        hold margin.
      - minor
      - Offset sized at FF, hold buffers for the rest.
-     - open: hold at FF after the tree and at sign-off
+     - flow's macro clock report (offset of each macro ahead of its driving
+       registers at FF) and signoff ``slack`` hold at FF
    * - DR-13
      - After a core reset the sequencer restarts at column 0, but the column
        bus has no row marker.
