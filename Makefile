@@ -28,12 +28,27 @@ stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 RTL_FILES = $(shell test -f $(DESIGN_JSON) && $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: synth floorplan place flow-ci flow-report check-floorplan check-floorplan-selftest clean-flow
+# content stamps: $(call stamp,NAME,FILES,NEXT SECTION)
+# A checkout gives every file a new date while build/ is kept, so each stage depends on a stamp
+# that holds the digest of its files, of config.mk up to the section after the stage's own, and
+# of the make settings. The stamp is rewritten only when the digest changes.
+STAMPS := $(FLOW_WORK)/stamps
+stamp = $(shell mkdir -p $(STAMPS) && digest=$$( { sha256sum $(2) | cut -c1-64; \
+	$(if $(3),sed '/^\# $(3)$$/$(COMMA)$$d',cat) flow/config.mk; echo '$(DONT_USE_CELLS) $(FLOW_VARIANT)'; } \
+	| sha256sum | cut -c1-64 ) && \
+	{ [ "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" = "$$digest" ] || echo $$digest > $(STAMPS)/$(1).hash; } && \
+	echo $(STAMPS)/$(1).hash)
+
+COMMA := ,
+SDC_FILES := $(SDC_FILE) $(dir $(SDC_FILE))common.sdc
+
+.PHONY: synth floorplan place cts route finish gds flow-ci flow-report check-floorplan check-floorplan-selftest \
+	signoff clean-flow
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILE) flow/config.mk flow/synth_keep.tcl flow/check_synth.py
+$(FLOW_RESULTS)/1_synth.odb: $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/synth_keep.tcl flow/check_synth.py,floorplan and placement)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	$(PYTHON_EXE) flow/check_synth.py $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/1_2_yosys.v hdr_stitch \
@@ -42,40 +57,110 @@ $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILE) flow/config.mk flow/synth_
 # floorplan
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_1_scan_swap.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl
+$(FLOW_RESULTS)/2_1_scan_swap.odb: $(FLOW_RESULTS)/1_synth.odb $(call stamp,scan_swap,flow/scan_swap.tcl,clock tree)
 	$(call stage,scan_swap,2_1_scan_swap)
 
-$(FLOW_RESULTS)/2_2_floorplan.odb: $(FLOW_RESULTS)/2_1_scan_swap.odb flow/floorplan.tcl
+$(FLOW_RESULTS)/2_2_floorplan.odb: $(FLOW_RESULTS)/2_1_scan_swap.odb $(call stamp,floorplan,flow/floorplan.tcl,clock tree)
 	$(call stage,floorplan,2_2_floorplan)
 
-$(FLOW_RESULTS)/2_3_macros.odb: $(FLOW_RESULTS)/2_2_floorplan.odb flow/macros.tcl flow/lanes.tcl
+$(FLOW_RESULTS)/2_3_macros.odb: $(FLOW_RESULTS)/2_2_floorplan.odb $(call stamp,macros,flow/macros.tcl flow/lanes.tcl,clock tree)
 	$(call stage,macros,2_3_macros)
 
-$(FLOW_RESULTS)/2_4_pins.odb: $(FLOW_RESULTS)/2_3_macros.odb flow/pins.tcl flow/lanes.tcl
+$(FLOW_RESULTS)/2_4_pins.odb: $(FLOW_RESULTS)/2_3_macros.odb $(call stamp,pins,flow/pins.tcl flow/lanes.tcl,clock tree)
 	$(call stage,pins,2_4_pins)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_pins.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_pins.odb $(call stamp,pdn,flow/pdn.tcl $(SDC_FILES),clock tree)
 	$(call stage,pdn,2_5_pdn)
 
 # placement
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place.tcl flow/rc.tcl
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,global_place,flow/global_place.tcl flow/rc.tcl,clock tree)
 	$(call stage,global_place,3_1_global_place)
 
-$(FLOW_RESULTS)/3_2_scan_stitch.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/clock_domains.tcl
+$(FLOW_RESULTS)/3_2_scan_stitch.odb: $(FLOW_RESULTS)/3_1_global_place.odb $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/clock_domains.tcl,clock tree)
 	$(call stage,scan_stitch,3_2_scan_stitch)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_scan_stitch.odb flow/detail_place.tcl flow/rc.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_scan_stitch.odb $(call stamp,detail_place,flow/detail_place.tcl flow/rc.tcl,clock tree)
 	$(call stage,detail_place,3_3_detail_place)
 
 flow-report: $(FLOW_REPORTS)/place_summary.txt
 
-$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl flow/rc.tcl flow/layout_image.py
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(call stamp,report_place,flow/report_place.tcl flow/rc.tcl flow/lanes.tcl flow/layout_image.py,clock tree)
 	$(call stage,report_place,3_4_report_place)
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_$(FLOW_VARIANT).png \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+# clock tree
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/timing_4_cts.txt
+
+CLOCK_SCRIPTS := flow/corners.tcl flow/clock_report.tcl $(SDC_FILES)
+
+$(FLOW_RESULTS)/4_1_trunk.odb: $(FLOW_RESULTS)/3_place.odb \
+	$(call stamp,clock_trunk,flow/clock_trunk.tcl flow/lanes.tcl $(CLOCK_SCRIPTS),routing and finish)
+	$(call stage,clock_trunk,4_1_trunk)
+
+$(FLOW_RESULTS)/4_2_cts.odb: $(FLOW_RESULTS)/4_1_trunk.odb $(call stamp,cts,flow/cts.tcl $(CLOCK_SCRIPTS),routing and finish)
+	$(call stage,cts,4_2_cts)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts.odb \
+	$(call stamp,post_cts,flow/post_cts.tcl $(CLOCK_SCRIPTS),routing and finish)
+	$(call stage,post_cts,4_3_post_cts)
+
+# timing and clock figures of a stage, in a session of their own: $(call report,STAGE,PARASITICS)
+report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(1) \
+	REPORT_STAGE=$(1) REPORT_PARASITICS=$(2)
+
+$(FLOW_REPORTS)/timing_4_cts.txt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,report_cts,flow/report_timing.tcl $(CLOCK_SCRIPTS))
+	$(call report,4_cts,placement)
+
+# routing
+route: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/timing_5_1_grt.txt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,global_route,flow/global_route.tcl $(CLOCK_SCRIPTS))
+	$(call stage,global_route,5_1_global_route)
+
+$(FLOW_REPORTS)/timing_5_1_grt.txt: $(FLOW_RESULTS)/5_1_grt.odb \
+	$(call stamp,report_grt,flow/report_timing.tcl $(CLOCK_SCRIPTS))
+	$(call report,5_1_grt,global_route)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,detail_route,flow/detail_route.tcl)
+	$(call stage,detail_route,5_2_detail_route)
+
+# final database, netlist, GDS, picture and figures
+finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final_$(FLOW_VARIANT).png $(FLOW_REPORTS)/timing_6_final.txt
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,finish,flow/finish.tcl)
+	$(call stage,finish,6_finish)
+
+# the layer map and the cell GDS come with the platform; the macro stays an empty cell
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(FLOW_WORK)/final_$(FLOW_VARIANT).png: $(FLOW_RESULTS)/6_final.gds $(call stamp,route_image,flow/route_image.py)
+	$(PYTHON_EXE) flow/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+
+$(FLOW_REPORTS)/timing_6_final.txt: $(FLOW_RESULTS)/6_final.odb \
+	$(call stamp,report_final,flow/report_timing.tcl $(CLOCK_SCRIPTS))
+	$(call report,6_final,extraction)
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# sign-off
+# Every stage is brought up to date from the committed files, then the whole sign-off runs, then
+# the project's own checks that exist so far.
+OWN_CHECKS := check-insertion check-port-skew check-slvt check-xprop check-scan
+
+signoff:
+	@changes=$$(git status --porcelain -- . ':!build'); [ -z "$$changes" ] || \
+		{ echo "signoff: the checkout differs from the last commit:"; echo "$$changes"; exit 1; }
+	$(MAKE) --no-print-directory finish
+	signoff run signoff/hdr_stitch.toml
+	@status=0; for check in $(OWN_CHECKS); do \
+		if grep -qs "^$$check:" $(MAKEFILE_LIST); then $(MAKE) --no-print-directory $$check || status=1; \
+		else echo "signoff: $$check is not written yet"; fi; \
+	done; exit $$status
 
 # floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -102,6 +187,8 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_place.odb
 flow-ci: $(FLOW_RESULTS)/3_place.odb flow-report check-floorplan
 
 clean-flow:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/selftest
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/selftest \
+		$(FLOW_WORK)/stamps
 
+include scripts/checks.mk
 include ci.mk

@@ -1,0 +1,204 @@
+Physical flow
+=============
+
+hdr_stitch is built flat on ASAP7 by OpenROAD-flow-scripts for synthesis and by
+the project's own Tcl stages after it. Each stage reads the database of the stage
+before it, writes its own under ``build/flow/results/asap7/hdr_stitch/base/`` and
+leaves its log under ``build/flow/logs/`` and its reports under
+``build/flow/reports/``. Settings are in ``flow/config.mk``, grouped by stage.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - work
+   * - synthesis
+     - ORFS ``synth``, ``flow/synth_keep.tcl``
+     - ``1_synth.odb``
+     - slang front end, no ABC, LVT and SLVT, kept replicated registers
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - ``2_1_scan_swap.odb``
+     - every DFFHQN becomes an SDFH of the same drive
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``2_2_floorplan.odb``
+     - 2:1 core at 54% from the scan netlist
+   * - macros
+     - ``flow/macros.tcl``
+     - ``2_3_macros.odb``
+     - macro row, bands sized by content, taps
+   * - pins
+     - ``flow/pins.tcl``
+     - ``2_4_pins.odb``
+     - lane buses over their channels, handshakes, west edge
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``2_floorplan.odb``
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
+   * - placement
+     - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``,
+       ``flow/detail_place.tcl``
+     - ``3_place.odb``
+     - timing-driven placement, chains by location, repair
+   * - clock trunk
+     - ``flow/clock_trunk.tcl``
+     - ``4_1_trunk.odb``
+     - trunk, taps, pads and branch buffers
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``4_2_cts.odb``
+     - tree builder below the taps, branch balance, macro clock pins
+   * - repair
+     - ``flow/post_cts.tcl``
+     - ``4_cts.odb``
+     - setup at SS and hold at FF against the built tree
+   * - global route
+     - ``flow/global_route.tcl``
+     - ``5_1_grt.odb``
+     - M2 to M7, upper clock levels on M6 and M7
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - ``5_2_route.odb``
+     - TritonRoute, antenna check
+   * - finish
+     - ``flow/finish.tcl``, ORFS ``do-gds``
+     - ``6_final.odb``, ``6_final.gds``
+     - filler in every gap, DEF, netlist, GDS with the platform's layer map
+
+``make synth``, ``make floorplan``, ``make place``, ``make cts``,
+``make route`` and ``make finish`` stop after the stage named. ``make flow-ci``
+runs through placement, its report and the floorplan check. ``make signoff``
+brings every stage up to date, runs ``signoff run signoff/hdr_stitch.toml`` and
+then the project's own checks.
+
+A stage is run again when the content of its scripts, of the settings up to its
+section of ``flow/config.mk`` or of the constraints changes, not when a file's
+date changes. Each stage keeps the SHA-256 of those inputs in
+``build/flow/stamps/STAGE.hash``, which is rewritten only when the digest
+differs, and depends on that file. A fresh checkout therefore reuses the
+databases that are still valid.
+
+Floorplan
+---------
+
+The core is sized from the netlist after scan replacement: the cell area plus
+the macro area over the 54% target gives the core area, and the core is a 2:1
+rectangle of whole rows. The die adds four rows (1.08 um) above and below the
+core and twice that (2.16 um) at each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area after scan
+     - 11,827.4 um2
+   * - macro area
+     - 8 x 1,404.5 um2 = 11,235.8 um2
+   * - core
+     - 292.140 x 146.070 um
+   * - die
+     - 296.460 x 148.230 um
+   * - macro row
+     - lower edge at y = 47.520 um, top edge 16 um below the core edge, on the
+       M4 track grid
+   * - macro keep-out
+     - 2.16 um on every side
+   * - west band
+     - 17.172 um
+   * - channels
+     - 35.262 to 35.368 um, sized by their cell content
+
+The free width between the macros is shared out in proportion to what each band
+holds, after every band has the 15 um that a row segment needs for its taps
+plus its keep-outs. The rounding goes to the east band.
+
+Clock tree
+----------
+
+``clk`` enters on M4 at mid-height of the west edge (y = 74.124 um). One
+``BUFx24`` next to the pin drives the trunk, a single net that runs east at that
+height on M6 and M7 under a rule of twice the width and twice the spacing of
+each layer. A ``BUFx16f`` tap stands at the middle of the west band and of each
+lane channel. The tap positions come from the macro positions by query, so the
+tree follows ``LANES``.
+
+Each tap takes the clock gates and the ungated registers of the lanes in its
+channel, and the west tap takes the rest by position. Ungated registers hang on
+a branch buffer of their own under the tap, so that they reach the leaves at
+the same depth as the gated ones. The tree builder then works below the taps,
+with every tap net, every branch net, every clock-gate output net and ``hclk``
+listed. The root buffer that it puts behind each of these drivers is removed,
+and the driver takes its loads. Branches that still arrive early get pad
+buffers behind their gate or branch buffer.
+
+The trunk's delay to each tap is computed as an Elmore sum on M6 at the rule's
+width, and the nearer taps get pad buffers for their lag behind the farthest
+tap. The trunk and every other clock net between two buffers are routed on M6
+and M7 under the double-width rule, so the estimates before extraction take
+clock wires as M6 at twice its width (about 6 ohm/um) rather than the
+platform's 51 ohm/um. Nets into registers and clock gates are estimated as
+signal wires.
+
+The SRAM clock pins are left off the tree while it is built. Each is then
+connected to the net of the ungated tree that leads the registers driving the
+macro by 60 to 100 ps at FF, which covers the macro's 55 ps hold time with the
+derate. Hold repair takes what remains.
+
+``hclk`` has its own small tree in the west band.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps (0.12 um, 10.8 um pitch) also cross each
+macro to reach its M4 supply pins, M6 (0.288 um, 10.8 um) and M7 (0.544 um,
+21.6 um) are sparse, and M8 and M9 (1.6 um, 21.6 um) form the mesh whose M9
+straps are the block's supply pins. The vias between M6 and M7 use a cut pitch
+of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, because the
+default arrays break the V6 spacing and the M8 to M9 via rules. M8 and M9 get a
+resistance of 8.4 and 8.9 mOhm a square before any drop analysis, because the
+platform gives them none.
+
+Results
+-------
+
+The first routed database was made before the branch balance, the trunk
+padding and hold repair were in the flow (``make`` variant ``base``, clock
+stages of that time). Its figures come from ``flow/report_timing.tcl`` with
+OpenRCX parasitics (``reports/.../timing_6_final.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global route overflow
+     - 0 (17.3% of the M2 to M7 resources used)
+   * - detailed route violations
+     - 0 after the 6th iteration
+   * - cells
+     - 80,417, 12,608.5 um2 (filler and taps apart)
+   * - utilization, cells, taps and macros over the core
+     - 56.2%
+   * - setup at SS
+     - WNS -18.2 ps, TNS -79.9 ps
+   * - setup at FF
+     - WNS +107.0 ps
+   * - hold at SS and FF
+     - WNS -96.2 ps and -77.8 ps (no hold repair in that run)
+   * - ``clk`` insertion at SS, late and with the port driver
+     - 183.9 to 384.2 ps, worst ``g_lane[6].u_lane.u_stitch.product_entry[50]``
+   * - port registers from their mean at SS and FF
+     - up to -112.4 and -76.3 ps (``g_lane[0].u_lane.u_sum.pixel[8]``)
+   * - ``hclk`` insertion and skew at SS
+     - 139.5 to 148.2 ps, 8.6 ps
+
+These figures are estimates in one respect: the SRAM has only a typical view.
+The clock figures of the current stages are written by the same script into
+``timing_4_cts.txt`` and ``timing_5_1_grt.txt`` on every run.

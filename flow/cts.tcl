@@ -1,0 +1,194 @@
+read_db $::env(RESULTS_DIR)/4_1_trunk.odb
+source $::env(DESIGN_DIR)/corners.tcl
+
+set block [ord::get_db_block]
+
+# nets below the taps: the taps, the ungated branches, every clock gate output and hclk
+set tap_nets {}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if { [string match clock_tap_* [$net getName]] } {
+    lappend tap_nets [$net getName]
+  } elseif { [string match clock_branch_* [$net getName]] } {
+    lappend leaf_nets [$net getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
+
+# clock gates drive the first level of their tree once its root buffer is bypassed
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst swapMaster $gate_master
+  }
+}
+
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $leaf_nets]] \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -dont_use_dummy_load
+set tree_nets [concat $tap_nets $leaf_nets]
+
+# the tree builder puts a root buffer behind every listed driver; behind a tap, a branch
+# buffer or a clock gate it only adds a stage, so the driver takes its loads
+set roots {}
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  if { [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set loads [$net getITerms]
+  foreach iterm $loads {
+    if { [llength $loads] == 2 && [string match clkbuf_0_* [[$iterm getInst] getName]] } {
+      lappend roots [[$iterm getInst] getName]
+    }
+  }
+}
+if { [llength $roots] > 0 } {
+  remove_buffers {*}$roots
+}
+puts "root buffers bypassed: [llength $roots]"
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# balance of the gated and ungated branches
+# The tree builder balances each listed net on its own, so branches behind small gates arrive
+# early. Every branch root (a clock gate or a branch buffer) that arrives earlier than most gets
+# pad buffers between it and its loads until it lags the target by less than half a pad.
+source $::env(DESIGN_DIR)/clock_report.tcl
+
+proc branch_registers { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend pins {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc branch_arrival { root } {
+  set sum 0.0
+  set pins [branch_registers [[$root findITerm [expr { [string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y" }]] getNet]]
+  foreach pin $pins {
+    set sum [expr { $sum + [dict get [clock_arrival $pin] clk slow max] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc pad_branch { root name } {
+  set output [$root findITerm [expr { [string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y" }]]
+  lassign [$root getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CLOCK_BRANCH_PAD_CELL) -net [get_nets [[$output getNet] getName]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name $name -net_name $name
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] || [string match clock_branch_* [$inst getName]] } {
+    lappend roots $inst
+  }
+}
+set pads 0
+for { set round 0 } { $round < 3 } { incr round } {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach root $roots {
+    dict set arrivals $root [branch_arrival $root]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set target [lindex $sorted [expr { int($::env(CLOCK_BRANCH_TARGET) / 100.0 * ([llength $sorted] - 1)) }]]
+  set padded 0
+  dict for {root arrival} $arrivals {
+    set count [expr { int(round(($target - $arrival) / $::env(CLOCK_BRANCH_PAD_DELAY))) }]
+    for { set p 0 } { $p < $count } { incr p } {
+      incr pads
+      pad_branch $root clock_balance_pad_$pads
+      incr padded
+    }
+  }
+  puts [format "round %d: target %.1f ps, spread %.1f to %.1f ps, %d pads added" $round $target \
+    [lindex $sorted 0] [lindex $sorted end] $padded]
+  if { $padded == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# macro clock pins on the ungated tree, ahead of the registers that drive them
+# The lead is read at the fast corner, where it is smallest, and the nearest net of a tap or
+# branch tree that gives it wins. Pads and everything behind a clock gate are left out.
+set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
+set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
+set candidates {}
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if { [regexp {^(clock_tap_|clock_branch_|clkbuf_.*_clock_(tap|branch)_)} [$inst getName]] } {
+    set arrival [clock_arrival [get_pins [$inst getName]/Y]]
+    lappend candidates [list [$inst findITerm Y] [dict get $arrival clk fast max]]
+  }
+}
+set macro_clock [$block findNet clock_macros]
+set report [open $::env(REPORTS_DIR)/macro_clocks.txt w]
+foreach iterm [$macro_clock getITerms] {
+  set macro [$iterm getInst]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction==input"] -startpoints_only -flat] {
+    if { [catch { get_full_name [get_cells -of_objects $pin] } cell] } {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "name==CLK"] {
+      set arrival [clock_arrival $clock_pin]
+      if { [dict exists $arrival clk fast] } {
+        set sum [expr { $sum + [dict get $arrival clk fast max] }]
+        incr count
+      }
+    }
+  }
+  set drivers_mean [expr { $sum / $count }]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate output arrival
+    set lead [expr { $drivers_mean - $arrival }]
+    lassign [[$output getInst] getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    set miss [expr { $lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0.0) }]
+    set score [list $miss $distance]
+    if { $best eq "" || [lindex $score 0] < [lindex $best_score 0] \
+      || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]) } {
+      set best $output
+      set best_score $score
+      set best_lead $lead
+    }
+  }
+  $iterm disconnect
+  $iterm connect [$best getNet]
+  puts $report [format "%s on %s, %.1f ps ahead of its %d driving registers at FF" \
+    [$macro getName] [[$best getNet] getName] $best_lead $count]
+}
+close $report
+odb::dbNet_destroy $macro_clock
+puts [exec cat $::env(REPORTS_DIR)/macro_clocks.txt]
+estimate_parasitics -placement
+
+write_db $::env(RESULTS_DIR)/4_2_cts.odb

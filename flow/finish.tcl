@@ -1,0 +1,19 @@
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_TCL)
+
+# filler in every gap; decaps would need their own spacing to the routed wires
+filler_placement $::env(FILLER_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(RESULTS_DIR)/6_final.v

@@ -1,0 +1,20 @@
+read_db $::env(RESULTS_DIR)/4_2_cts.odb
+
+# port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+source $::env(DESIGN_DIR)/corners.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at SS, then hold at FF with a margin
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+
+# Hold repair stops with RSZ-3009 where a path ends at a register that is kept as it is, so the
+# registers that the port delays refer to are released for it.
+unset_dont_touch $::reference_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+
+detailed_placement
+write_db $::env(RESULTS_DIR)/4_cts.odb
+check_placement -verbose
