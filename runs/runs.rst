@@ -69,3 +69,13 @@ stage that gives the figure.
      - -
      - -
      - logic.rst
+   * - ``signoff-first``
+     - be0af99
+     - GDS, full sign-off
+     - -16.2
+     - -121.1
+     - -90.6 (FF)
+     - 0
+     - 0
+     - 12,608
+     - signoff-first.rst
