@@ -199,6 +199,37 @@ OpenRCX parasitics (``reports/.../timing_6_final.txt``):
    * - ``hclk`` insertion and skew at SS
      - 139.5 to 148.2 ps, 8.6 ps
 
-These figures are estimates in one respect: the SRAM has only a typical view.
-The clock figures of the current stages are written by the same script into
-``timing_4_cts.txt`` and ``timing_5_1_grt.txt`` on every run.
+The current clock and repair stages were run through global routing as the
+variant ``trial3`` (``timing_4_cts.txt`` with placement estimates,
+``timing_5_1_grt.txt`` with global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after repair
+     - at global route
+   * - cells, utilization
+     - 91,535, 13,478.1 um2, 58.3%
+     - same
+   * - setup at SS
+     - WNS -25.9 ps, TNS -87.3 ps
+     - WNS -75.0 ps, TNS -5,165 ps
+   * - hold at FF
+     - WNS +3.6 ps
+     - WNS -44.4 ps
+   * - ``clk`` insertion at SS
+     - 188.8 to 375.6 ps
+     - 203.5 to 442.5 ps
+   * - port registers beyond 30 ps of the mean at SS
+     - 40, up to +51.5 ps
+     - 26, up to +93.7 ps
+   * - global route overflow
+     -
+     - 0 (17.9%), trunk 257.6 um on M6
+
+Hold repair added 10,966 buffers, most of them on scan paths, where an SDFH
+shift path has less clock-to-output than hold time at FF. The latest registers
+are those behind the stitch and curve gates of lane 6, with three tree levels
+below the gate. All figures through the SRAM rest on its typical view and are
+estimates.

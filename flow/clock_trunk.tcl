@@ -72,7 +72,7 @@ foreach x $tap_x name $tap_names {
   set tap [odb::dbInst_create $block [$db findMaster $::env(CLOCK_TAP_CELL)] clock_tap_$name]
   place_cell $tap $x $trunk_y
   [$tap findITerm A] connect $trunk
-  set net [odb::dbNet_create $block clock_tap_$name]
+  set net [odb::dbNet_create $block tap_clock_$name]
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
   lappend taps $tap
@@ -123,8 +123,8 @@ for { set t 0 } { $t < [llength $taps] } { incr t } {
   }
   set registers [expr { [dict exists $ungated $t] ? [dict get $ungated $t] : {} }]
   if { [llength $registers] > 0 } {
-    set name clock_branch_[lindex $tap_names $t]
-    set branch [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] $name]
+    set name [lindex $tap_names $t]
+    set branch [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] clock_branch_$name]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $registers {
@@ -134,7 +134,7 @@ for { set t 0 } { $t < [llength $taps] } { incr t } {
     }
     place_cell $branch [expr { $sum_x / [llength $registers] }] [expr { $sum_y / [llength $registers] }]
     [$branch findITerm A] connect $tap_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block branch_clock_$name]
     $net setSigType CLOCK
     [$branch findITerm Y] connect $net
     foreach iterm $registers {
@@ -195,7 +195,7 @@ foreach tap $taps wire $elmore name $tap_names {
     $pad setOrient [$tap getOrient]
     $pad setPlacementStatus PLACED
     [$head findITerm A] disconnect
-    set net [odb::dbNet_create $block clock_pad_${name}_$p]
+    set net [odb::dbNet_create $block pad_clock_${name}_$p]
     $net setSigType CLOCK
     [$pad findITerm Y] connect $net
     [$head findITerm A] connect $net

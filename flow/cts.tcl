@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set tap_nets {}
 set leaf_nets {}
 foreach net [$block getNets] {
-  if { [string match clock_tap_* [$net getName]] } {
+  if { [string match tap_clock_* [$net getName]] } {
     lappend tap_nets [$net getName]
-  } elseif { [string match clock_branch_* [$net getName]] } {
+  } elseif { [string match branch_clock_* [$net getName]] } {
     lappend leaf_nets [$net getName]
   }
 }
@@ -92,12 +92,13 @@ proc branch_arrival { root } {
   return [expr { $sum / [llength $pins] }]
 }
 
-proc pad_branch { root name } {
+proc pad_branch { root index } {
   set output [$root findITerm [expr { [string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y" }]]
   lassign [$root getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $::env(CLOCK_BRANCH_PAD_CELL) -net [get_nets [[$output getNet] getName]] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name $name -net_name $name
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name clock_balance_$index \
+    -net_name balance_clock_$index
 }
 
 set roots {}
@@ -120,7 +121,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     set count [expr { int(round(($target - $arrival) / $::env(CLOCK_BRANCH_PAD_DELAY))) }]
     for { set p 0 } { $p < $count } { incr p } {
       incr pads
-      pad_branch $root clock_balance_pad_$pads
+      pad_branch $root $pads
       incr padded
     }
   }
@@ -141,7 +142,7 @@ set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
 set candidates {}
 sta::worst_slack_cmd max
 foreach inst [$block getInsts] {
-  if { [regexp {^(clock_tap_|clock_branch_|clkbuf_.*_clock_(tap|branch)_)} [$inst getName]] } {
+  if { [regexp {^(clock_tap_|clock_branch_|clkbuf_.*_(tap|branch)_clock_)} [$inst getName]] } {
     set arrival [clock_arrival [get_pins [$inst getName]/Y]]
     lappend candidates [list [$inst findITerm Y] [dict get $arrival clk fast max]]
   }

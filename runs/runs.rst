@@ -79,3 +79,13 @@ stage that gives the figure.
      - 0
      - 12,608
      - signoff-first.rst
+   * - ``trial3``
+     - after be0af99
+     - global route
+     - -75.0
+     - -5,200
+     - -44.4 (FF)
+     - 0
+     - -
+     - -
+     - signoff-first.rst

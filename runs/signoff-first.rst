@@ -59,6 +59,9 @@ have slow edges at TT::
 The flow's own clock report on the same database (extracted parasitics) gives
 a late arrival of 183.9 to 384.2 ps at SS over the 15,087 ``clk`` sinks, so the
 insertion delay is over the 350 ps limit by 34 ps, and a skew of 200 ps.
+``make check-insertion`` on the same database, with its own extraction by the
+platform's rules, gives 385.8 ps at the flops and 268.6 ps at the macro clock
+pins (``FIGURE insertion_delay_ps 385.8``).
 
 Electrical: 14 pins over the Liberty slew limit at SS (worst 0.3555 ns against
 0.32 ns).
@@ -98,3 +101,53 @@ on the routed tree, and rebalances the port registers and the deep end of the
 tree in the east channel (``g_lane[6]``). Insertion delay is the hardest
 target: the deepest sinks sit 100 ps past the mean, so the tree below the east
 taps needs to be shallower before the 350 ps limit can hold.
+
+Clock tree after the first sign-off
+-----------------------------------
+
+Run ``trial3`` (variant ``trial3``, not routed in detail) took the clock
+scripts as committed after this record through global route. The trunk
+buffers now have names of their own (instances ``clock_*``, nets
+``tap_clock_*``, ``branch_clock_*``, ``pad_clock_*``, ``balance_clock_*``);
+that was checked through the tree stage only, not through sign-off. Hold
+repair at SS and FF added 10,966 buffers (+3.3% area), most of them on scan
+inputs, where the scan flop's clock-to-output at FF is shorter than its hold
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after repair (placement estimate)
+     - at global route
+   * - cells, utilization
+     - 91,535, 58.3%
+     - same
+   * - setup WNS at SS
+     - -25.9 ps
+     - -75.0 ps (TNS -5.2 ns)
+   * - hold WNS at SS, FF
+     - +10.4 ps, +3.6 ps
+     - -17.8 ps, -44.4 ps
+   * - insertion at SS
+     - up to 375.6 ps
+     - up to 442.5 ps
+   * - port registers beyond 30 ps of their mean
+     - 40 (worst +51.5 ps)
+     - 26 (worst +93.7 ps)
+   * - overflow
+     - -
+     - 0
+
+Timing and insertion delay were too far off at global route to start
+detailed routing on these scripts. The deepest registers sit behind the lane 6
+stitch and curve clock gates, three tree levels below the gate, which is what
+takes insertion over 350 ps. Clock nets between buffers are estimated as M6
+at double width (about 6 ohm/um) instead of the M5 estimate, because the M5
+estimate put the far taps about 100 ps late; global route gives those 674
+nets the double-width rule and keeps them on M6 and M7.
+
+OpenROAD stopped with signal 11 in several sessions (after repair and
+detailed placement, after global route, once at exit) without a cause found.
+Each stage now writes its database before any further timing, and the timing
+reports run as make targets of their own.
