@@ -1,10 +1,14 @@
 First full sign-off
 ===================
 
-Run ``signoff-first`` is ``signoff run signoff/hdr_stitch.toml`` in full (out
-folder ``build/lead/full``, 12 min 45 s) on the first routed database,
-``6_final.odb`` and ``6_final.gds`` built by ``make finish`` from commit
-be0af99. It is the baseline for closure. Verdict::
+Run ``signoff-first`` is ``signoff run signoff/hdr_stitch.toml`` in full (with an out
+folder of its own, 12 min 45 s) on the first routed database,
+``6_final.odb`` and ``6_final.gds``. That database was built by ``make
+finish`` with an earlier version of the clock stages than commit be0af99
+holds: the version that built it had no hold repair, and the committed
+scripts have not yet been routed in detail (``trial3`` below). The RTL,
+constraints and stages up to placement are those of be0af99. It is the
+baseline for closure. Verdict::
 
    SIGNOFF FAIL hdr_stitch (not signed off): 17 passed; failed: gatesim, equiv,
    rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical,
