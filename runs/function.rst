@@ -21,3 +21,7 @@ of commit 5e99d55 with an empty home folder), beside the flow through
 placement, the early sign-off on the placed database, the model's unit tests
 and the self-tests of the floorplan and flow-log checks. Every step passed,
 in 23 min 35 s.
+
+``make ci`` ran again in a clean clone of commit 9f01cb5 after the clock tree,
+routing and finish stages joined the Makefile: all eight steps passed in
+20 min 38 s.
