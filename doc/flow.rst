@@ -61,7 +61,8 @@ Stages
    * - global route
      - ``flow/global_route.tcl``
      - ``5_1_grt.odb``
-     - M2 to M7, upper clock levels on M6 and M7
+     - M2 to M7, upper clock levels on M6 and M7; slew, setup and hold repaired
+       again on the global routes
    * - detailed route
      - ``flow/detail_route.tcl``
      - ``5_2_route.odb``
@@ -134,9 +135,16 @@ channel, and the west tap takes the rest by position. Ungated registers hang on
 a branch buffer of their own under the tap, so that they reach the leaves at
 the same depth as the gated ones. The tree builder then works below the taps,
 with every tap net, every branch net, every clock-gate output net and ``hclk``
-listed. The root buffer that it puts behind each of these drivers is removed,
-and the driver takes its loads. Branches that still arrive early get pad
-buffers behind their gate or branch buffer.
+listed. The root buffer that it puts behind each of these drivers is removed
+in the database, and the driver takes its loads. Branches that still arrive
+early get pad buffers behind their gate or branch buffer, in three rounds
+aimed at the 85th percentile of the branch arrivals.
+
+Every cell of the tree is SLVT: the trunk driver, the taps and pads, the
+branch buffers, the tree builder's buffers and the clock gates (``ICGx4``).
+The clock gate alone takes about 85 ps at SS, so the tree has no level to
+spare under the 350 ps budget. The clock cells are about 2% of all cells, well
+inside the 32% SLVT share.
 
 The trunk's delay to each tap is computed as an Elmore sum on M6 at the rule's
 width, and the nearer taps get pad buffers for their lag behind the farthest
@@ -146,10 +154,13 @@ clock wires as M6 at twice its width (about 6 ohm/um) rather than the
 platform's 51 ohm/um. Nets into registers and clock gates are estimated as
 signal wires.
 
-The SRAM clock pins are left off the tree while it is built. Each is then
-connected to the net of the ungated tree that leads the registers driving the
-macro by 60 to 100 ps at FF, which covers the macro's 55 ps hold time with the
-derate. Hold repair takes what remains.
+The SRAM clock pins are left off the tree while it is built. Each then gets a
+``BUFx8`` of its own beside its pin, fed from the net of the ungated tree that
+leads the registers driving the macro by 60 to 100 ps at FF, which covers the
+macro's 55 ps hold time with the derate. Hold repair takes what remains. The
+buffer keeps the pin's 25 fF and its wire off the tree net, which also drives
+clock gates. Without it, the gates behind that net arrived about 45 ps late
+(``trial4a`` against ``trial6`` in runs/).
 
 ``hclk`` has its own small tree in the west band.
 

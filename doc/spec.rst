@@ -496,8 +496,9 @@ within 350 ps at SS, counted with the 5% late derate and the port's driving
 cell. Port registers must arrive within 30 ps of their mean at SS and FF, so the
 ungated ones (ready copies, ``col_ready``, ``pix_valid``) get a delay matched to
 the gate on their leaf nets. Macro clock pins lead the flops that drive them by
-enough to cover the macro's 50 ps hold time at FF. ``hclk`` has a small tree in
-the west band.
+enough to cover the macro's 50 ps hold time at FF, each through a buffer of its
+own. ``hclk`` has a small tree in the west band. Every clock cell, the clock
+gates included, is SLVT, because an LVT tree does not fit the 350 ps.
 
 Power and threshold voltage
 ---------------------------
@@ -506,7 +507,8 @@ Signals are routed on M1 to M7. The grid has M1 and M2 rails, sparse straps on
 M5 to M7 (M5 also crosses every macro to reach its M4 supply pins) and a mesh on
 M8 and M9, whose straps are the block's supply pins. Static IR drop must stay
 within 2% of the supply at SS, with 3 mW added for each macro. Flops and clock
-buffers are LVT, and SLVT is held to 32% of the cells.
+gates are LVT, clock buffers and clock gates are SLVT, and SLVT is held to 32% of
+the cells.
 
 Size
 ----
@@ -521,3 +523,12 @@ E9, two word registers, the macro's write-data register and the write-back
 word) and in one inverter for each flop, because the ASAP7 flops used have
 only an inverted output. The figures come from the flow's synthesis report
 (runs/ names the run).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 41f89a3, the last change to ``rtl/``. The full
+pass to GDS called for no RTL change: setup at SS closed by repair in the
+flow, and every other miss lies in the clock tree or the layout. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, recorded in runs/ with the change.

@@ -38,22 +38,51 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $leaf_nets]] \
 set tree_nets [concat $tap_nets $leaf_nets]
 
 # the tree builder puts a root buffer behind every listed driver; behind a tap, a branch
-# buffer or a clock gate it only adds a stage, so the driver takes its loads
+# buffer or a clock gate it only adds a stage, so the driver takes its loads. The buffers are
+# bypassed in the database: their names hold escaped brackets that the timer's name lookup misses.
+proc bypass_buffer { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [[$iterm getInst] getName] ne [$inst getName] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 set roots {}
 foreach name $tree_nets {
   set net [$block findNet $name]
   if { [llength [$net getBTerms]] > 0 } {
     continue
   }
-  set loads [$net getITerms]
-  foreach iterm $loads {
-    if { [llength $loads] == 2 && [string match clkbuf_0_* [[$iterm getInst] getName]] } {
-      lappend roots [[$iterm getInst] getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 1 && [string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]] } {
+    lappend roots [[lindex $loads 0] getInst]
+  }
+}
+foreach inst $roots {
+  bypass_buffer $inst
+}
+set left 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_0_* [$inst getName]] } {
+    set net [[$inst findITerm A] getNet]
+    if { [llength [$net getBTerms]] == 0 } {
+      incr left
     }
   }
 }
-if { [llength $roots] > 0 } {
-  remove_buffers {*}$roots
+if { $left > 0 } {
+  error "$left root buffers behind a tap, a branch buffer or a clock gate are left"
 }
 puts "root buffers bypassed: [llength $roots]"
 
@@ -136,7 +165,9 @@ for { set round 0 } { $round < 3 } { incr round } {
 
 # macro clock pins on the ungated tree, ahead of the registers that drive them
 # The lead is read at the fast corner, where it is smallest, and the nearest net of a tap or
-# branch tree that gives it wins. Pads and everything behind a clock gate are left out.
+# branch tree that gives it wins. Pads and everything behind a clock gate are left out. Each
+# macro gets a buffer of its own beside its pin: its 25 fF pin and the wire to it would
+# otherwise load a tree net that also drives clock gates, and slow every branch behind them.
 set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
 set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
 set candidates {}
@@ -148,29 +179,33 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_clock [$block findNet clock_macros]
-set report [open $::env(REPORTS_DIR)/macro_clocks.txt w]
+set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_CELL)]
+set drivers {}
 foreach iterm [$macro_clock getITerms] {
   set macro [$iterm getInst]
-  set sum 0.0
-  set count 0
+  set clock_pins {}
   foreach pin [get_fanin -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction==input"] -startpoints_only -flat] {
     if { [catch { get_full_name [get_cells -of_objects $pin] } cell] } {
       continue
     }
-    foreach clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "name==CLK"] {
-      set arrival [clock_arrival $clock_pin]
-      if { [dict exists $arrival clk fast] } {
-        set sum [expr { $sum + [dict get $arrival clk fast max] }]
-        incr count
-      }
+    lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells $cell] -filter "name==CLK"]
+  }
+  set sum 0.0
+  set count 0
+  foreach clock_pin $clock_pins {
+    set arrival [clock_arrival $clock_pin]
+    if { [dict exists $arrival clk fast] } {
+      set sum [expr { $sum + [dict get $arrival clk fast max] }]
+      incr count
     }
   }
+  dict set drivers [$macro getName] $clock_pins
   set drivers_mean [expr { $sum / $count }]
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
   foreach candidate $candidates {
     lassign $candidate output arrival
-    set lead [expr { $drivers_mean - $arrival }]
+    set lead [expr { $drivers_mean - $arrival - $::env(MACRO_CLOCK_CELL_DELAY) }]
     lassign [[$output getInst] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     set miss [expr { $lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0.0) }]
@@ -179,17 +214,35 @@ foreach iterm [$macro_clock getITerms] {
       || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]) } {
       set best $output
       set best_score $score
-      set best_lead $lead
     }
   }
+  set lane [regsub -all {[^0-9]} [lindex [split [$macro getName] .] 0] ""]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$lane]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$lane]
+  $net setSigType CLOCK
   $iterm disconnect
-  $iterm connect [$best getNet]
-  puts $report [format "%s on %s, %.1f ps ahead of its %d driving registers at FF" \
-    [$macro getName] [[$best getNet] getName] $best_lead $count]
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect [$best getNet]
+}
+odb::dbNet_destroy $macro_clock
+detailed_placement
+estimate_parasitics -placement
+
+sta::worst_slack_cmd max
+set report [open $::env(REPORTS_DIR)/macro_clocks.txt w]
+dict for {name clock_pins} $drivers {
+  set sum 0.0
+  foreach clock_pin $clock_pins {
+    set sum [expr { $sum + [dict get [clock_arrival $clock_pin] clk fast max] }]
+  }
+  set pin [get_pins $name/clk]
+  set lead [expr { $sum / [llength $clock_pins] - [dict get [clock_arrival $pin] clk fast max] }]
+  puts $report [format "%s, %.1f ps ahead of its %d driving registers at FF" $name $lead [llength $clock_pins]]
 }
 close $report
-odb::dbNet_destroy $macro_clock
 puts [exec cat $::env(REPORTS_DIR)/macro_clocks.txt]
-estimate_parasitics -placement
 
 write_db $::env(RESULTS_DIR)/4_2_cts.odb

@@ -1,4 +1,5 @@
 read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
 source $::env(DESIGN_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 
@@ -30,5 +31,22 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 50 \
   -critical_nets_percentage 0 -verbose
 report_wire_length -net clock_trunk -global_route -verbose
+
+# repair on the global routes
+# Slew and setup are repaired again on the routed wire lengths, each followed by legalisation
+# and an incremental route of the nets that it touched. Hold is left to the clock tree stage's
+# margin: hold repair on global-route parasitics made no progress in 13 minutes on 3,300
+# endpoints.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
