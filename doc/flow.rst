@@ -140,6 +140,12 @@ in the database, and the driver takes its loads. Branches that still arrive
 early get pad buffers behind their gate or branch buffer, in three rounds
 aimed at the 85th percentile of the branch arrivals.
 
+Each clock gate has a ``BUFx4`` beside its clock pin. The global router routes
+a clock net that reaches a register or clock-gate clock pin as a signal, mostly
+on M2 and M3, and only the nets between buffers on M6 and M7. Without these
+buffers the tap trees, which end on the gates, ran long on M2 and M3: up to
+65 ps at SS on one net where the estimate had assumed M6 (``trial8`` in runs/).
+
 Every cell of the tree is SLVT: the trunk driver, the taps and pads, the
 branch buffers, the tree builder's buffers and the clock gates (``ICGx4``).
 The clock gate alone takes about 85 ps at SS, so the tree has no level to

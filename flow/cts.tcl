@@ -28,6 +28,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buffer beside each clock gate
+# The global router takes a clock net with a register or clock-gate clock pin on it for a leaf
+# and routes it as a signal, mostly on M2 and M3. The nets of the tap trees ran long to their
+# clock gates that way, up to 65 ps at SS where the estimate had them on M6. With a buffer in
+# front of every gate, the tap trees end on buffers and are routed on M6 and M7.
+set feed_master [[ord::get_db] findMaster $::env(CLOCK_FEED_CELL)]
+set feeds 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set tap_net [$clock_pin getNet]
+  set feed [odb::dbInst_create $block $feed_master clock_feed_$feeds]
+  lassign [$inst getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block feed_clock_$feeds]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$feed findITerm A] connect $tap_net
+  [$feed findITerm Y] connect $net
+  incr feeds
+}
+puts "clock gate feed buffers: $feeds"
+detailed_placement
+
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $leaf_nets]] \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
