@@ -114,6 +114,18 @@ if { $left > 0 } {
 }
 puts "root buffers bypassed: [llength $roots]"
 
+# the tree builder moves the gates' buffers into its clusters; each goes back beside its gate
+foreach inst [$block getInsts] {
+  if { [string match clock_feed_* [$inst getName]] } {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        $inst setLocation $x $y
+      }
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
