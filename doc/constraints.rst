@@ -217,6 +217,11 @@ fit in the time that the tester leaves between the last shift edge and the
 capture edge. There is no capture mode (``test_mode`` 1 with ``scan_en`` 0),
 so the capture cycle at the test clock is not timed.
 
+The constraints set no transition limit on the clock paths, so the Liberty
+limits apply there as on data paths. The 60 ps limit on clock-pin slew at TT
+belongs to the sign-off (``clocks`` check) and is not repeated here, and the
+project has no own clock-slew check for that reason.
+
 Reading the constraints in the flow
 -----------------------------------
 

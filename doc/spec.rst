@@ -490,7 +490,9 @@ Clocking
 
 ``clk`` enters at mid-height on the west edge and runs along a buffered trunk at
 mid-height on M6 and M7 with a tap at the west band and at each channel. The
-tree builder works below the taps, with every clock-gate output net listed. The
+tree builder works below the taps, with every clock-gate output net listed.
+Each clock gate is fed through a buffer beside it, so that the nets of the tap
+trees end on buffers and are routed on M6 and M7 like the trunk. The
 insertion delay from the ``clk`` pin to every flop and macro clock pin must stay
 within 350 ps at SS, counted with the 5% late derate and the port's driving
 cell. Port registers must arrive within 30 ps of their mean at SS and FF, so the

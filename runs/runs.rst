@@ -89,3 +89,43 @@ stage that gives the figure.
      - -
      - -
      - signoff-first.rst
+   * - ``trial4a``
+     - 452192f in part (SLVT clock cells, root buffers bypassed)
+     - clock tree
+     - -36.8
+     - -81.0
+     - +3.7 (FF)
+     - -
+     - -
+     - 13,479
+     - clock-tree.rst
+   * - ``trial6``
+     - 452192f in part (and macro clock buffers)
+     - clock tree
+     - +1.2
+     - 0
+     - +4.9 (FF)
+     - -
+     - -
+     - 13,073
+     - clock-tree.rst
+   * - ``trial8``
+     - 452192f
+     - global route
+     - -35.2
+     - -70.0
+     - -61.8 (FF)
+     - 0
+     - -
+     - 13,497
+     - clock-tree.rst
+   * - ``trial10``
+     - 50bb7f8
+     - global route
+     - -5.2
+     - -16.7
+     - -20.1 (FF)
+     - 0
+     - -
+     - 13,526
+     - clock-tree.rst
