@@ -156,8 +156,8 @@ signoff:
 	@changes=$$(git status --porcelain -- . ':!build'); [ -z "$$changes" ] || \
 		{ echo "signoff: the checkout differs from the last commit:"; echo "$$changes"; exit 1; }
 	$(MAKE) --no-print-directory finish
-	signoff run signoff/hdr_stitch.toml
-	@status=0; for check in $(OWN_CHECKS); do \
+	@status=0; signoff run signoff/hdr_stitch.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
 		if grep -qs "^$$check:" $(MAKEFILE_LIST); then $(MAKE) --no-print-directory $$check || status=1; \
 		else echo "signoff: $$check is not written yet"; fi; \
 	done; exit $$status

@@ -95,7 +95,8 @@ First review
      - The budget counts derate and driver; a strong trunk driver on
        double-width M6; SLVT clock cells allowed within the cap.
      - ``make check-insertion`` (scripts/clock_insertion.tcl) at SS on the
-       routed database, every flop and macro clock pin; figure in runs/
+       routed database, every flop and macro clock pin: 344.5 ps in run
+       ``signoff-pass``
    * - DR-10
      - Gated port registers arrive one gate delay after the ungated ones,
        against a 30 ps window.
@@ -104,21 +105,27 @@ First review
        registers get a matched delay.
      - signoff ``clocks`` check (against the mean of all sinks) and
        ``make check-port-skew`` (scripts/port_skew.tcl), which holds the port
-       registers to 30 ps of their own mean at SS and FF
+       registers to 30 ps of their own mean at SS and FF: 19.9 ps and 23.0 ps
+       in run ``signoff-pass``, 28.7 ps from the mean of all sinks in
+       ``signoff``
    * - DR-11
      - About 12,000 flops put the cells near 8,200 um2 after scan, and two
        lanes in a 25 um channel reach about 70% before growth.
      - minor
      - Outline sized from the scan netlist at 54%; channels sized from their
        contents, at most 60% after growth.
-     - floorplan check in CI (overall and per-channel utilization)
+     - floorplan check in CI and in ``make signoff`` (overall and per-channel
+       utilization): 54.0% at the floorplan, channels at most 51.1% after
+       growth, 58.1% routed, in run ``signoff-pass``
    * - DR-12
      - A macro clock offset set at SS shrinks at FF and leaves about 8 ps of
        hold margin.
      - minor
      - Offset sized at FF, hold buffers for the rest.
      - flow's macro clock report (offset of each macro ahead of its driving
-       registers at FF) and signoff ``slack`` hold at FF
+       registers at FF, 51.8 to 77.3 ps in run ``signoff-pass``) and signoff
+       ``slack`` hold at FF, whose worst misses in that run lie on scan inputs
+       and column-input registers
    * - DR-13
      - After a core reset the sequencer restarts at column 0, but the column
        bus has no row marker.

@@ -185,10 +185,10 @@ platform gives them none.
 Results
 -------
 
-The first routed database was made before the branch balance, the trunk
-padding and hold repair were in the flow (``make`` variant ``base``, clock
-stages of that time). Its figures come from ``flow/report_timing.tcl`` with
-OpenRCX parasitics (``reports/.../timing_6_final.txt``):
+``make signoff`` from a clean checkout of commit a5f303e (run
+``signoff-pass``) took 2 h 33 min with 8 threads, of which detailed routing
+took 1 h 49 min over 27 iterations. Its figures from ``flow/report_timing.tcl``
+with OpenRCX parasitics (``timing_6_final.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -196,57 +196,29 @@ OpenRCX parasitics (``reports/.../timing_6_final.txt``):
    * - figure
      - value
    * - global route overflow
-     - 0 (17.3% of the M2 to M7 resources used)
-   * - detailed route violations
-     - 0 after the 6th iteration
+     - 0 (17.9% of the M2 to M7 resources used in ``trial10``)
+   * - detailed route markers
+     - 0 after the 27th iteration
    * - cells
-     - 80,417, 12,608.5 um2 (filler and taps apart)
+     - 90,362, 13,422.6 um2 (filler and taps apart)
    * - utilization, cells, taps and macros over the core
-     - 56.2%
-   * - setup at SS
-     - WNS -18.2 ps, TNS -79.9 ps
-   * - setup at FF
-     - WNS +107.0 ps
+     - 58.1%
+   * - setup at SS and FF
+     - WNS -2.8 ps (TNS -2.8 ps) and +136.0 ps
    * - hold at SS and FF
-     - WNS -96.2 ps and -77.8 ps (no hold repair in that run)
-   * - ``clk`` insertion at SS, late and with the port driver
-     - 183.9 to 384.2 ps, worst ``g_lane[6].u_lane.u_stitch.product_entry[50]``
+     - WNS -10.1 ps and -21.2 ps (TNS -1,896 ps at FF)
+   * - ``clk`` late arrival at SS, from the pin
+     - 167.3 to 313.2 ps, mean 273.2 ps, worst ``g_lane[4].u_lane.u_stitch.product_yh[1]``
    * - port registers from their mean at SS and FF
-     - up to -112.4 and -76.3 ps (``g_lane[0].u_lane.u_sum.pixel[8]``)
-   * - ``hclk`` insertion and skew at SS
-     - 139.5 to 148.2 ps, 8.6 ps
+     - up to -31.5 ps (1 register over 30 ps) and -18.0 ps
+   * - ``hclk`` arrival and skew at SS
+     - 119.8 to 127.4 ps, 7.7 ps
+   * - SRAM clock lead at FF
+     - 51.8 to 77.3 ps ahead of the registers that drive each macro
 
-The current clock and repair stages were run through global routing as the
-variant ``trial3`` (``timing_4_cts.txt`` with placement estimates,
-``timing_5_1_grt.txt`` with global-route parasitics):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - after repair
-     - at global route
-   * - cells, utilization
-     - 91,535, 13,478.1 um2, 58.3%
-     - same
-   * - setup at SS
-     - WNS -25.9 ps, TNS -87.3 ps
-     - WNS -75.0 ps, TNS -5,165 ps
-   * - hold at FF
-     - WNS +3.6 ps
-     - WNS -44.4 ps
-   * - ``clk`` insertion at SS
-     - 188.8 to 375.6 ps
-     - 203.5 to 442.5 ps
-   * - port registers beyond 30 ps of the mean at SS
-     - 40, up to +51.5 ps
-     - 26, up to +93.7 ps
-   * - global route overflow
-     -
-     - 0 (17.9%), trunk 257.6 um on M6
-
-Hold repair added 10,966 buffers, most of them on scan paths, where an SDFH
-shift path has less clock-to-output than hold time at FF. The latest registers
-are those behind the stitch and curve gates of lane 6, with three tree levels
-below the gate. All figures through the SRAM rest on its typical view and are
-estimates.
+The sign-off's own timing (``signoff`` slack, with its own extraction) found
+setup +3.8 ps at SS and hold -43.0 ps at FF, the worst on scan inputs and on
+column-input registers. Hold is repaired
+only in the clock stage, with a 12 ps margin on placement estimates; 9,430
+buffers were added there, and 578 endpoints still miss at FF after routing. runs/clock-tree.rst records how the clock stages came to their
+present form.

@@ -129,3 +129,13 @@ stage that gives the figure.
      - -
      - 13,526
      - clock-tree.rst
+   * - ``signoff-pass``
+     - a5f303e, clean clone
+     - GDS, full sign-off
+     - +3.8
+     - 0
+     - -43.0 (FF)
+     - 0
+     - 709 (deck), 0 (router)
+     - 13,423
+     - signoff-pass.rst
