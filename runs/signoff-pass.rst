@@ -68,8 +68,16 @@ Power at SS over the workload run is 106.9 mW (clock 24.0 mW, macros
 stage.
 
 Record. No runs/signoff.csv existed yet. It was written afterwards by
-``signoff run --record`` on the same database and is committed with this
-record.
+``signoff run --record`` on the same database (12 min), with the pending list
+rewritten to the misses above. That run's verdict::
+
+   SIGNOFF FAIL hdr_stitch (not signed off): 23 passed; failed: record; open: ir,
+   drc, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels,
+   faults
+
+``record`` failed there only on its own pending row, which was still in the
+list and has been removed since, so the committed list leaves hold, DRC,
+clock-pin slew and IR drop open.
 
 Own checks
 ----------
