@@ -139,3 +139,13 @@ stage that gives the figure.
      - 709 (deck), 0 (router)
      - 13,423
      - signoff-pass.rst
+   * - ``ci``
+     - 63b5bc3
+     - placement, in a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff-pass.rst (``.ci/run``: 8 passed, 19 min 42 s)

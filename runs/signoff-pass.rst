@@ -79,6 +79,13 @@ rewritten to the misses above. That run's verdict::
 list and has been removed since, so the committed list leaves hold, DRC,
 clock-pin slew and IR drop open.
 
+``make signoff`` at commit 63b5bc3, in the same clone after a pull, found
+every stage up to date, ran the sign-off and then the own checks, all of
+which passed, and ended with status 0 after 20 min 35 s::
+
+   SIGNOFF OPEN hdr_stitch (not signed off): 24 passed; open: ir, drc, slack,
+   clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 
