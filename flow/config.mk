@@ -29,7 +29,8 @@ export SKIP_REPORT_METRICS = 1
 # floorplan and placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export CORE_UTILIZATION_TARGET = 0.54
+export CORE_WIDTH = 292.14
+export CORE_HEIGHT = 146.07
 export TAP_DISTANCE = 30
 export PLACE_DENSITY = 0.52
 export SCAN_MAX_LENGTH = 800

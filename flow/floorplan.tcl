@@ -16,12 +16,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 2:1 core at the target utilization
+# outline frozen at RTL freeze
+# The core is given as numbers, so that a change of synthesis or repair settings cannot move it.
 set row_height 0.27
-set utilization $::env(CORE_UTILIZATION_TARGET)
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-set core_height [expr { $row_height * round(sqrt($core_area / 2.0) / $row_height) }]
-set core_width [expr { 2.0 * $core_height }]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if { abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
+  error "core height $core_height um is not a whole number of rows"
+}
 
 # die margins
 set margin_y [expr { 4 * $row_height }]

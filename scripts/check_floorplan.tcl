@@ -29,19 +29,22 @@ lassign [box_um $block [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set core_width [expr { $core_x1 - $core_x0 }]
 set core_height [expr { $core_y1 - $core_y0 }]
 
-# outline
-set ratio [expr { $core_width / $core_height }]
-check "core outline 2:1" [expr { abs($ratio - 2.0) < $tolerance }] \
-  [format "%.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
-set die_ratio [expr { ($die_x1 - $die_x0) / ($die_y1 - $die_y0) }]
-check "die outline 2:1" [expr { abs($die_ratio - 2.0) < $tolerance }] [format "ratio %.3f" $die_ratio]
+# outline, frozen at RTL freeze
+check "core outline" [expr { abs($core_width - 292.14) < $tolerance && abs($core_height - 146.07) < $tolerance }] \
+  [format "%.3f x %.3f um (frozen 292.140 x 146.070)" $core_width $core_height]
+set die_width [expr { $die_x1 - $die_x0 }]
+set die_height [expr { $die_y1 - $die_y0 }]
+check "die outline" [expr { abs($die_width - 296.46) < $tolerance && abs($die_height - 148.23) < $tolerance }] \
+  [format "%.3f x %.3f um (frozen 296.460 x 148.230)" $die_width $die_height]
 
-# utilization
+# utilization at the floorplan, measured on the frozen outline
 set floorplan_report [file join $::env(REPORTS_DIR) floorplan.txt]
-regexp {utilization at floorplan: ([0-9.]+)%} [exec cat $floorplan_report] -> floorplan_utilization
+if { ![regexp {utilization at floorplan: ([0-9.]+)%} [exec cat $floorplan_report] -> floorplan_utilization] } {
+  puts "FAIL input: no utilization in $floorplan_report"
+  exit 1
+}
 check "utilization at floorplan, scan netlist and macros over the core" \
-  [expr { abs($floorplan_utilization - 54.0) <= 1.0 && $::env(CORE_UTILIZATION_TARGET) == 0.54 }] \
-  "$floorplan_utilization% (target 54%)"
+  [expr { abs($floorplan_utilization - 54.0) <= 1.0 }] "$floorplan_utilization% (target 54%)"
 
 set cell_area 0.0
 set macro_area 0.0

@@ -11,10 +11,10 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# all targets at SS, 3 mW on each SRAM
+# all targets at SS; each SRAM at its Liberty power, 3.0 mW at full rate
+# (1.345 pJ a clock edge at 1.125 GHz), which is the requirement's figure
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 3.0
 
 # clocks by mode
 [[timing.clock]]
@@ -104,3 +104,10 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 296.46 x 148.23 um die, core 292.14 x 146.07 um
+# at 54% of the frozen netlist after scan replacement
+[[goal]]
+figure = "die_area_um2"
+min = 43940
+max = 43950
