@@ -67,3 +67,16 @@ reason = "the pixel fits 18 bits, so bits 18 and 19 of every lane are always 0 (
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so only htrans[1] is decoded"
+
+# hand-off views, built by make views from the final database
+[[rebuilt]]
+committed = "views/hdr_stitch.lef"
+built = "build/views/hdr_stitch.lef"
+
+[[rebuilt]]
+committed = "views/hdr_stitch_ss.lib"
+built = "build/views/hdr_stitch_ss.lib"
+
+[[rebuilt]]
+committed = "views/hdr_stitch_ff.lib"
+built = "build/views/hdr_stitch_ff.lib"

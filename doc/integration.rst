@@ -1,0 +1,410 @@
+hdr_stitch integration notes
+============================
+
+hdr_stitch is the column ramp-linearity corrector and dual-gain stitcher of the
+stacked HDR sensor's logic die. It sits between the column readout and the ISP.
+Each ``clk`` cycle it takes one beat of eight columns from the readout on its
+north edge and hands one beat of eight 20-bit linear pixels to the ISP on its
+south edge. Per-column coefficients are loaded and read back over an AHB-Lite
+slave on ``hclk`` at the west edge. The block is a flat ASAP7 hard macro of
+296.46 x 148.23 um, timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+The views and the figures taken from them were built from the final database
+of run ``signoff-pass`` (commit a5f303e), with the parasitics of the views' own
+extraction. Other figures name the run that made them.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.192 um deep. Pins on M5 are 0.024 um wide
+and pins on M4 are 0.024 um high. Positions are given from the block's origin
+(views built from the database of run ``signoff-pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span along the edge
+   * - north
+     - M5
+     - ``col_data[191:0]``
+     - x = 36.384 to 277.224 um, lane 0 at the west end, each lane over its
+       channel
+   * - north
+     - M5
+     - ``col_valid``, ``col_ready``
+     - x = 148.368 and 165.072 um
+   * - south
+     - M5
+     - ``pix_data[159:0]``
+     - x = 36.480 to 277.128 um, lane 0 at the west end
+   * - south
+     - M5
+     - ``pix_valid``, ``pix_ready``
+     - x = 148.368 and 165.072 um
+   * - west
+     - M4
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[16:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - y = 101.472 to 145.800 um
+   * - west
+     - M4
+     - ``hrdata[31:0]``, ``hresp``, ``hreadyout``
+     - y = 75.504 to 100.728 um
+   * - west
+     - M4
+     - ``clk``, ``rst_n``
+     - y = 74.112 and 72.336 um
+   * - west
+     - M4
+     - ``scan_en``, ``test_mode``
+     - y = 70.848 and 69.312 um
+   * - west
+     - M4
+     - ``scan_in[21:0]``
+     - y = 36.096 to 67.848 um
+   * - west
+     - M4
+     - ``scan_out[21:0]``
+     - y = 2.832 to 34.584 um
+
+The east edge has no pins. Every port is registered inside the block, and no
+path runs from an input to an output. Bits 18 and 19 of each lane of
+``pix_data`` are always 0. Port functions and the register map are given in the
+hdr_stitch interface specification, section Ports.
+
+The supplies are the M9 straps of the block's grid, 1.6 um wide and running
+from y = 1.071 to 147.159 um. ``VDD`` has 13 straps at x = 15.36 um plus
+multiples of 21.6 um, and ``VSS`` has 14 at x = 12.16 um plus multiples of
+21.6 um. The chip's M9 straps land on these. The abstract closes M1 to M9 over
+the whole die apart from the pins, so the chip routes nothing across the
+block.
+
+The block's origin must lie on the M4 and M5 track grid of the platform, a
+multiple of 0.048 um in x and y. A trial placement off that grid left the
+north pins without an access point for the detailed router.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func`` period
+     - ``shift`` period
+     - setup and hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - 27 ps and 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - 4,000 ps (250 MHz)
+     - 10 ns
+     - 120 ps and 8 ps
+
+The two clocks are asynchronous. Every crossing inside the block goes through
+a two-flop synchroniser, so the chip needs no phase relation between them.
+
+The readout and the ISP are balanced to a ``clk`` insertion delay of 350 ps at
+SS. The block's own tree reaches its registers earlier. The figures below are
+late arrivals from the ``clk`` pin with the 5% late derate and the
+``BUFx4_ASAP7_75t_R`` port driver, at the 546 registers on the column and
+pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built from
+the database of run ``signoff-pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port registers, smallest
+     - port registers, mean
+     - port registers, largest
+     - all sinks, largest
+   * - SS
+     - 299.9 ps
+     - 315.4 ps
+     - 335.3 ps
+     - 344.5 ps
+   * - FF
+     - 207.3 ps
+     - 224.4 ps
+     - 247.4 ps
+     - 258.2 ps
+
+At SS the port registers are therefore clocked 34.6 ps ahead of the readout
+and ISP registers on average, and at least 14.7 ps ahead. Against a chip that
+assumes 350 ps on both sides, this takes that much from the setup time of the
+column bus and from the hold margin of the pixel bus, and gives it to the setup
+time of the pixel bus and the hold margin of the column bus.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's registers, not
+from the clock pin (Timing constraints, section Ports). Inputs are driven by
+``BUFx2_ASAP7_75t_R``, the clock inputs by ``BUFx4_ASAP7_75t_R``, and every
+output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - ``func`` max
+     - ``shift`` max
+     - min
+   * - column bus in
+     - ``col_valid``, ``col_data``
+     - ``clk``
+     - 355 ps input
+     - 4,000 ps
+     - 0
+   * - column bus ready
+     - ``col_ready``
+     - ``clk``
+     - 400 ps output
+     - 4,000 ps
+     - 0
+   * - pixel bus out
+     - ``pix_valid``, ``pix_data``
+     - ``clk``
+     - 400 ps output
+     - 4,000 ps
+     - 0
+   * - pixel bus ready
+     - ``pix_ready``
+     - ``clk``
+     - 445 ps input
+     - 4,000 ps
+     - 0
+   * - AHB-Lite inputs
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``hwdata``
+     - ``hclk``
+     - 2,200 ps input
+     - 4,000 ps
+     - 0
+   * - AHB-Lite outputs
+     - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - 2,200 ps output
+     - 4,000 ps
+     - 0
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - ``clk``
+     - 444.5 ps input (held at 0)
+     - 4,000 ps (held at 1)
+     - 0
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - chain's clock
+     - half the period
+     - 4,000 ps
+     - 0
+   * - resets
+     - ``rst_n``, ``hresetn``
+     - none
+     - 889 ps bound
+     - 889 ps bound
+     - no hold check
+
+The standalone constraints of the views add the arrival at the register
+nearest the mean to each budget, so they give delays from the clock pins. The
+reference arrivals in ``func`` are below (views built from the database of run
+``signoff-pass``). ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
+chain and every other scan port to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``clk``
+     - 270.1 ps
+     - 315.3 ps
+     - 191.6 ps
+     - 221.6 ps
+   * - ``hclk``
+     - 96.9 ps
+     - 114.4 ps
+     - 61.6 ps
+     - 72.2 ps
+
+Column and pixel buses
+----------------------
+
+A column beat transfers on every rising ``clk`` edge at which ``col_valid`` and
+``col_ready`` are both high, and the readout may leave any number of idle
+cycles between beats. A row is 512 beats, and the first beat after a core
+reset is beat 0 of a row. The ISP takes a pixel beat on every edge at which
+``pix_valid`` is high. ``pix_ready`` does not qualify that transfer.
+
+Without stalls the pixel of a beat accepted on edge t is taken on edge t + 13.
+The limit is 14 cycles, and the workload bench measured 13 (run
+``signoff-pass``). A row at full rate takes 512 cycles.
+
+A low ``pix_ready`` sampled on edge n freezes the whole pipeline from edge
+n + 1, and ``pix_valid`` is low from edge n + 1 until the block runs again.
+The ISP therefore takes at most two beats after it lowers ``pix_ready``, those
+on edges n and n + 1, and its skid buffer must hold two. ``col_ready`` is
+``pix_ready`` delayed by one register, so the readout sees the stall one cycle
+after the ISP asserts it and no beat is accepted on edge n + 1. The handshakes
+are given in full in the hdr_stitch interface specification, sections Column
+bus and Pixel bus.
+
+Resets
+------
+
+Each reset is synchronised on assertion and release in its own domain
+(hdr_stitch specification, section Resets). Both clocks must run while either
+reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - outputs during reset
+   * - ``rst_n``
+     - core
+     - 16 ``clk`` cycles
+     - ``col_ready`` and ``pix_valid`` low from the sixth edge with ``rst_n``
+       low
+   * - ``hresetn``
+     - fabric
+     - 4 ``hclk`` cycles
+     - ``hreadyout`` high, ``hresp`` low and ``hrdata`` 0 from the fourth edge
+       with ``hresetn`` low
+
+No order between the two resets is required. Either may be applied alone, and
+both may overlap at any offset and release phase, as the bench's reset runs
+do (run ``signoff-pass``). The handshakes between the domains are kept in phase
+by echoes of each reset, not by the lengths.
+
+After a core reset the readout must restart its row together with the block.
+``col_ready`` stays low on the first edge after the release, and a beat is
+accepted from the second. The global parameters must be applied again, and
+table accesses and ``APPLY`` answer ERROR until ``STATUS.core_in_reset`` reads
+0. While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
+high.
+
+Test mode and scan
+------------------
+
+Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 719 flops
+over 15,422 flops (run ``signoff-pass``, project scan check). The chains run
+through the flops' inverting ``QN`` outputs, so patterns must come from the
+final netlist. No chain mixes clocks. Chain 21 runs on ``hclk`` and the others
+on ``clk``.
+
+The tester holds ``test_mode`` and ``scan_en`` high while it shifts. Both
+clocks then shift at up to 100 MHz, the reset synchronisers are bypassed so
+that the reset pins reach the registers directly, every clock gate is open and
+the SRAMs are held deselected. Outside test both pins are held low.
+
+The path from ``scan_en`` to the flops and clock gates is timed in neither
+mode, so the tester must leave enough time between the last shift edge and
+the capture edge. There is no capture mode, so the capture cycle is not timed.
+
+Power
+-----
+
+Power at SS over the workload run is 106.9 mW, of which the clock takes
+24.0 mW, the eight SRAMs 50.0 mW and leakage 3.6 mW (run ``signoff-pass``).
+The static IR drop at that power is 4.42% on ``VDD`` and 3.94% on ``VSS``
+against a limit of 2% (run ``signoff-pass``).
+
+Views
+-----
+
+``make views`` builds the views from the final database into
+``build/views/``. ``VIEWS_ODB`` names another database and ``VIEWS_OUT``
+another folder. The build from the database of run ``signoff-pass`` took
+3 min 34 s to 4 min 8 s with ``make -j2``, and never holds more than two
+OpenROAD sessions. ``make views-update`` copies the abstract and both models
+into ``views/``, where the sign-off compares them with each new build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - kept in ``views/``
+   * - layout
+     - ``hdr_stitch.gds``, the finish stage's GDS
+     - no
+   * - abstract
+     - ``hdr_stitch.lef``
+     - yes
+   * - timing models, ``func``
+     - ``hdr_stitch_ss.lib``, ``hdr_stitch_ff.lib``
+     - yes
+   * - netlist, without fill and taps
+     - ``hdr_stitch.v``
+     - no
+   * - parasitics
+     - ``hdr_stitch.spef``
+     - no
+   * - constraints
+     - ``hdr_stitch_func_ss.sdc``, ``hdr_stitch_func_ff.sdc``,
+       ``hdr_stitch_shift_ss.sdc``, ``hdr_stitch_shift_ff.sdc``
+     - no
+
+Each view is checked as it is built.
+
+- The abstract is read back into OpenROAD and must match the layout in size
+  and in every pin's shapes. Its obstructions must cover each metal layer
+  except for a margin around each pin of the layer's wide-metal spacing
+  (0.072 um on M4 and M5, 1.0 um on M9). A trial top level must then route to
+  the outer pins of each edge with no marker.
+- The standalone constraints are read back on the layout and must give the
+  same setup and hold slack at every port as the project's constraints,
+  within 0.2 ps.
+- Each model is read by OpenSTA in a run of its own. Its pins must match the
+  layout, and its ``clk`` to ``pix_data[0]`` delay at 5 fF must match the
+  layout within 2 ps. The FF model must be faster than the SS model.
+
+The models are written from the routed database with the extracted
+parasitics and propagated clocks, so the clock insertion delay lies inside
+each arc. They carry no on-chip-variation derate and no clock port driver
+(which would add 10.2 ps to every arc at SS), and the chip's timing applies its
+own to them. The SS model gives 396.0 ps from ``clk`` to ``pix_data[0]`` at
+5 fF, of which 276.4 ps is the clock at the launching register, and the FF
+model gives 254.7 ps (views built from the database of run ``signoff-pass``).
+The cell's area is the die's, and ``VDD`` and ``VSS`` are pg pins. Each
+corner's model is read in a timing run of its own. With both read as corners
+of one OpenSTA session, the FF corner took the SS arcs.
+
+The standalone constraints hold only with propagated clocks on this layout,
+and are built again with every new database. There is one SPEF for both
+corners because the platform has one set of extraction rules.
+
+Not signed off
+--------------
+
+The last verdict is SIGNOFF OPEN (run ``signoff-pass``). The open items are
+listed below.
+
+- Hold misses after routing of -31.2 ps at SS, -39.0 ps at TT and -43.0 ps
+  at FF on 75, 216 and 578 endpoints, worst on scan inputs and on the
+  column-input registers. Setup is met with +3.8 ps at SS.
+- 709 DRC markers (M6.W.3 and M7.W.3) on the double-width clock wires.
+- Clock-pin slew of 65.1 ps at TT against 60 ps on 6 pins.
+- Static IR drop of 4.42% against 2%.
+
+The SRAM has only a typical timing view, so paths through it are estimates
+in the models as in the block's own timing. The models cover ``func`` only.
+The abstract and the models describe the database of run ``signoff-pass``
+and will be built again from the release database.
