@@ -10,11 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
+
+# M5 every 2.7 um, so that rows cut short by a macro keep-out end near a strap
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.16
+
+# upper straps
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.2 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,8 +29,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins
+# the halo is half the placement keep-out; at the full 2.16 um the VSS rail on the
+# keep-out's lower edge gets no via stacks under the macros
 define_pdn_grid -name macros -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
+  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
