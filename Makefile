@@ -84,13 +84,14 @@ $(FLOW_RESULTS)/3_2_scan_stitch.odb: $(FLOW_RESULTS)/3_1_global_place.odb $(call
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_scan_stitch.odb $(call stamp,detail_place,flow/detail_place.tcl flow/rc.tcl,clock tree)
 	$(call stage,detail_place,3_3_detail_place)
 
+LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
 flow-report: $(FLOW_REPORTS)/place_summary.txt
 
 $(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(call stamp,report_place,flow/report_place.tcl flow/rc.tcl flow/lanes.tcl flow/layout_image.py,clock tree)
 	$(call stage,report_place,3_4_report_place)
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_$(FLOW_VARIANT).png \
-		$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/place_$(FLOW_VARIANT).png $(LAYOUT_LEFS)
 
 # clock tree
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/timing_4_cts.txt
@@ -101,12 +102,16 @@ $(FLOW_RESULTS)/4_1_trunk.odb: $(FLOW_RESULTS)/3_place.odb \
 	$(call stamp,clock_trunk,flow/clock_trunk.tcl flow/lanes.tcl $(CLOCK_SCRIPTS),routing and finish)
 	$(call stage,clock_trunk,4_1_trunk)
 
-$(FLOW_RESULTS)/4_2_cts.odb: $(FLOW_RESULTS)/4_1_trunk.odb $(call stamp,cts,flow/cts.tcl $(CLOCK_SCRIPTS),routing and finish)
+$(FLOW_RESULTS)/4_2_cts.odb: $(FLOW_RESULTS)/4_1_trunk.odb $(call stamp,cts,flow/cts.tcl flow/clock_domains.tcl $(CLOCK_SCRIPTS),routing and finish)
 	$(call stage,cts,4_2_cts)
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts.odb \
+$(FLOW_RESULTS)/4_3_scan_restitch.odb: $(FLOW_RESULTS)/4_2_cts.odb \
+	$(call stamp,scan_restitch,flow/scan_restitch.tcl flow/clock_domains.tcl,routing and finish)
+	$(call stage,scan_restitch,4_3_scan_restitch)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_3_scan_restitch.odb \
 	$(call stamp,post_cts,flow/post_cts.tcl $(CLOCK_SCRIPTS),routing and finish)
-	$(call stage,post_cts,4_3_post_cts)
+	$(call stage,post_cts,4_4_post_cts)
 
 # timing and clock figures of a stage, in a session of their own: $(call report,STAGE,PARASITICS)
 report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(1) \
@@ -131,15 +136,16 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,detail_r
 # final database, netlist, GDS, picture and figures
 finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final_$(FLOW_VARIANT).png $(FLOW_REPORTS)/timing_6_final.txt
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(call stamp,finish,flow/finish.tcl)
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(call stamp,finish,flow/finish.tcl)
 	$(call stage,finish,6_finish)
 
 # the layer map and the cell GDS come with the platform; the macro stays an empty cell
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-$(FLOW_WORK)/final_$(FLOW_VARIANT).png: $(FLOW_RESULTS)/6_final.gds $(call stamp,route_image,flow/route_image.py)
-	$(PYTHON_EXE) flow/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+# placement, macros and the clock wiring on M4 to M7
+$(FLOW_WORK)/final_$(FLOW_VARIANT).png: $(FLOW_RESULTS)/6_final.odb $(call stamp,final_image,flow/layout_image.py)
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.def $@ $(LAYOUT_LEFS)
 
 $(FLOW_REPORTS)/timing_6_final.txt: $(FLOW_RESULTS)/6_final.odb \
 	$(call stamp,report_final,flow/report_timing.tcl $(CLOCK_SCRIPTS))
@@ -156,6 +162,7 @@ signoff:
 	@changes=$$(git status --porcelain -- . ':!build'); [ -z "$$changes" ] || \
 		{ echo "signoff: the checkout differs from the last commit:"; echo "$$changes"; exit 1; }
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory views
 	@status=0; signoff run signoff/hdr_stitch.toml || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if grep -qs "^$$check:" $(MAKEFILE_LIST); then $(MAKE) --no-print-directory $$check || status=1; \
@@ -190,5 +197,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/selftest \
 		$(FLOW_WORK)/stamps
 
+include flow/eco.mk
 include scripts/checks.mk
+include flow/views.mk
 include ci.mk

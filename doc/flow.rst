@@ -28,7 +28,7 @@ Stages
    * - floorplan
      - ``flow/floorplan.tcl``
      - ``2_2_floorplan.odb``
-     - 2:1 core at 54% from the scan netlist
+     - the outline frozen at RTL freeze, 54% utilization measured
    * - macros
      - ``flow/macros.tcl``
      - ``2_3_macros.odb``
@@ -40,7 +40,7 @@ Stages
    * - power grid
      - ``flow/pdn.tcl``
      - ``2_floorplan.odb``
-     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
+     - M1 and M2 rails, M5 to M9 mesh at 2.7 and 10.8 um
    * - placement
      - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``,
        ``flow/detail_place.tcl``
@@ -53,7 +53,12 @@ Stages
    * - clock tree
      - ``flow/cts.tcl``
      - ``4_2_cts.odb``
-     - tree builder below the taps, branch balance, macro clock pins
+     - tree builder below the taps, far registers, branch balance, macro clock
+       pins
+   * - scan order
+     - ``flow/scan_restitch.tcl``
+     - ``4_3_scan_restitch.odb``
+     - chains stitched again in clock-tree order, inside each domain and tap
    * - repair
      - ``flow/post_cts.tcl``
      - ``4_cts.odb``
@@ -61,12 +66,17 @@ Stages
    * - global route
      - ``flow/global_route.tcl``
      - ``5_1_grt.odb``
-     - M2 to M7, upper clock levels on M6 and M7; slew, setup and hold repaired
-       again on the global routes
+     - M2 to M7, clock nets between buffers on M6 and M7; slew, setup and hold
+       repaired again on the global routes
    * - detailed route
      - ``flow/detail_route.tcl``
      - ``5_2_route.odb``
      - TritonRoute, antenna check
+   * - post-route ECO
+     - ``flow/eco.tcl``
+     - ``5_3_eco.odb``
+     - extraction, hold then setup repair on the extracted parasitics, new and
+       resized cells legalised, their nets routed again
    * - finish
      - ``flow/finish.tcl``, ORFS ``do-gds``
      - ``6_final.odb``, ``6_final.gds``
@@ -88,10 +98,14 @@ databases that are still valid.
 Floorplan
 ---------
 
-The core is sized from the netlist after scan replacement: the cell area plus
-the macro area over the 54% target gives the core area, and the core is a 2:1
-rectangle of whole rows. The die adds four rows (1.08 um) above and below the
-core and twice that (2.16 um) at each side.
+The outline was frozen at RTL freeze and is given to the floorplan stage as
+numbers (``CORE_WIDTH`` and ``CORE_HEIGHT``), so that a change of synthesis or
+repair settings cannot move it. It was sized once from the netlist after scan
+replacement: the cell area plus the macro area over the 54% target gave the
+core area, as a 2:1 rectangle of whole rows. The floorplan stage now reports
+the utilization of the frozen core, and the floorplan check holds it to 54 +/-
+1%. The die adds four rows (1.08 um) above and below the core and twice that
+(2.16 um) at each side.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +139,13 @@ Clock tree
 
 ``clk`` enters on M4 at mid-height of the west edge (y = 74.124 um). One
 ``BUFx24`` next to the pin drives the trunk, a single net that runs east at that
-height on M6 and M7 under a rule of twice the width and twice the spacing of
-each layer. A ``BUFx16f`` tap stands at the middle of the west band and of each
+height on M6 and M7 at 0.16 um, five times the minimum width. The deck forbids
+an even multiple of the minimum width on these layers (M6.W.3, M7.W.3), and the
+width table allows 0.16 um as the first wide width, so the double width of the
+first pass gave 709 markers. The rule keeps the default spacing, because the
+global router stopped with a negative edge usage (GRT-0228) when it held the
+wide wire's 0.072 um, and the detailed router applies the spacing table to the
+wide wire in any case. No other net has a width rule. A ``BUFx16f`` tap stands at the middle of the west band and of each
 lane channel. The tap positions come from the macro positions by query, so the
 tree follows ``LANES``.
 
@@ -136,7 +155,14 @@ a branch buffer of their own under the tap, so that they reach the leaves at
 the same depth as the gated ones. The tree builder then works below the taps,
 with every tap net, every branch net, every clock-gate output net and ``hclk``
 listed. The root buffer that it puts behind each of these drivers is removed
-in the database, and the driver takes its loads. Branches that still arrive
+in the database, and the driver takes its loads.
+
+The tree builder's clusters can take a register from well outside their
+diameter. In the first pass one leaf net ran 61 um on M3 to a single stitch
+register of lane 4, whose clock pin saw 65 ps of slew at TT against the 60 ps
+limit. Every register more than ``CLOCK_LEAF_REACH`` (25 um) from its leaf
+driver moves to the leaf net of the same branch whose driver is nearest, when
+that one is nearer. Branches that still arrive
 early get pad buffers behind their gate or branch buffer, in three rounds
 aimed at the 85th percentile of the branch arrivals.
 
@@ -153,12 +179,15 @@ spare under the 350 ps budget. The clock cells are about 2% of all cells, well
 inside the 32% SLVT share.
 
 The trunk's delay to each tap is computed as an Elmore sum on M6 at the rule's
-width, and the nearer taps get pad buffers for their lag behind the farthest
-tap. The trunk and every other clock net between two buffers are routed on M6
-and M7 under the double-width rule, so the estimates before extraction take
-clock wires as M6 at twice its width (about 6 ohm/um) rather than the
-platform's 51 ohm/um. Nets into registers and clock gates are estimated as
-signal wires.
+width, 17 ps to the farthest tap, and a nearer tap gets as many whole pad
+buffers (22 ps each) as fit in its lag. Rounding to the nearest count instead
+put a pad on the channel 0/1 tap for an 11 ps lag, which made lanes 0 and 1 the
+latest and set their port registers 40 ps after the mean at global route
+(``closure1``). The
+clock nets between two buffers are routed on M6 and M7 at the default width,
+so the estimates before extraction take clock wires as M6 (about 12 ohm/um)
+rather than the platform's 51 ohm/um. Nets into registers and clock gates are
+estimated as signal wires.
 
 The SRAM clock pins are left off the tree while it is built. Each then gets a
 ``BUFx8`` of its own beside its pin, fed from the net of the ungated tree that
@@ -170,17 +199,212 @@ clock gates. Without it, the gates behind that net arrived about 45 ps late
 
 ``hclk`` has its own small tree in the west band.
 
+Scan chains
+-----------
+
+The flops become scan flops after synthesis, and the chains are first stitched
+by location after global placement, so that placement sees short scan nets.
+That order ignores the clock tree. In the first pass 11,451 of the shift hops
+joined registers on different leaf nets, often behind different taps, and hold
+repair spent about 9,400 buffers at the clock stage, mostly on scan inputs.
+
+Once the tree is built the chains are stitched again. Each clock net is walked
+depth first from its port, registers on a net before the subtrees below it,
+and each next register or subtree is the nearest one within the same lane.
+Neighbours in a chain then share a leaf net or hang on sibling nets. The
+chains are cut inside a domain and inside the two lanes that share a channel
+tap: the 22 chains of at most 800 registers leave too few for three in each
+lane, so each pair of lanes has five chains of 743 or 744 registers and one of
+them crosses between the two lanes of the channel. Core control has one chain
+of 215 registers and ``hclk`` one of 335. A synchroniser's second stage follows
+its first, and no chain ends on a first stage. Buffers that only served the old
+scan nets are removed.
+
+.. list-table:: Scan order, run ``closure1``
+   :header-rows: 1
+
+   * - order
+     - hops between leaf nets
+     - length between neighbours
+     - chains over more than one lane
+   * - by location, after placement
+     - 11,451
+     - 43.1 mm
+     - 20
+   * - clock-tree order
+     - 1,734
+     - 50.7 mm
+     - 4, each inside one channel
+
 Power grid
 ----------
 
-M1 and M2 carry the rails. M5 straps (0.12 um, 10.8 um pitch) also cross each
-macro to reach its M4 supply pins, M6 (0.288 um, 10.8 um) and M7 (0.544 um,
-21.6 um) are sparse, and M8 and M9 (1.6 um, 21.6 um) form the mesh whose M9
-straps are the block's supply pins. The vias between M6 and M7 use a cut pitch
-of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, because the
-default arrays break the V6 spacing and the M8 to M9 via rules. M8 and M9 get a
-resistance of 8.4 and 8.9 mOhm a square before any drop analysis, because the
-platform gives them none.
+The grid is sized from the power of run ``signoff-pass`` at SS (0.63 V): 106.9
+mW in all, which is 170 mA on each net. The eight SRAMs take 50.0 mW of it. Of
+that, 24.0 mW is a flat 3 mW per macro that the sign-off added on top of
+Liberty and no longer adds. The grid is still checked against the old list,
+which puts the SRAMs at almost twice their Liberty power and the total 29%
+above the load without it. The cells take 57 mW: 18.3 mW in the band south of
+the macro row (about 140 W/cm2), 9.8 mW in the north band (about 250 W/cm2) and
+28.9 mW in the west band and the channels. The clock cells in the west band and
+at the channel edges draw several times the mean density, and they set the
+worst drop.
+
+The limit is 2% of 0.63 V, 12.6 mV. The grid aims at 1.5% at the worst
+instance, which leaves about 3 mV for load scatter and for ECOs after sign-off.
+Each figure below comes from the sign-off's own IR script, run on the database
+of run ``signoff-pass`` after the grid was removed and rebuilt from the trial's
+commands. Signal wires are left in place and short to the new straps, which
+does not change the supply network. The layers are made ideal one at a time
+from M9 down, each with the vias above it, and a layer's share is the fall in
+drop at its step. Taken in this order, the shares add up to the total.
+
+.. list-table:: Drop by layer, worst and mean (mV)
+   :header-rows: 1
+
+   * - layer, with the vias above it
+     - old grid, VDD (run ``signoff-pass``)
+     - new grid, VDD (trial ``grid6``)
+     - new grid, VSS (trial ``grid6``)
+     - budget, worst
+   * - M8 and M9
+     - 2.2, 2.1
+     - 0.6, 0.2
+     - 0.5, 0.3
+     - 0.7
+   * - M7
+     - 3.4, 2.8
+     - 3.4, 2.6
+     - 3.4, 2.5
+     - 3.5
+   * - M6
+     - 4.8, 3.5
+     - 1.2, 0.5
+     - 1.2, 0.5
+     - 1.2
+   * - M5
+     - 2.8, 1.5
+     - 1.8, 0.4
+     - 1.6, 0.4
+     - 1.9
+   * - V2 to V4 stacks
+     - 1.6, 0.4
+     - 0.8, 0.1
+     - 0.8, 0.1
+     - 0.8
+   * - M1 and M2 rails, V1
+     - 13.0, 0.4
+     - 1.3, 0.0
+     - 1.5, 0.0
+     - 1.6
+   * - total
+     - 27.8, 10.6
+     - 9.2, 3.8
+     - 9.0, 3.7
+     - 9.7 (1.54%)
+
+The M9 straps are the sources in the analysis, so M9 itself drops nothing.
+On the old grid the rails alone dropped 13.0 mV at the worst instance. They
+ran 10.7 um from the last M5 strap to a row end at a macro keep-out, with a
+macro clock buffer at the open end. The new grid brings the M5 straps close
+enough that no row end is more than about 2.7 um from one, and makes the M6 to M9
+mesh denser for the mean drop.
+
+.. list-table:: Grid by layer
+   :header-rows: 1
+
+   * - layer
+     - strap width, pitch of each net (um)
+     - tracks taken, old and new
+   * - M1, M2
+     - 0.018 on every row edge
+     - rails only
+   * - M5
+     - 0.12, 2.7 (was 10.8)
+     - 3.5% and 13.5%
+   * - M6
+     - 0.288, 10.8
+     - 7.4% and 7.4%
+   * - M7
+     - 0.288, 10.8 (was 0.544, 21.6)
+     - 6.3% and 7.3%
+   * - M8
+     - 1.6, 10.8 (was 21.6)
+     - 16.9% and 32.1%, no signals
+   * - M9
+     - 1.6, 10.8 (was 21.6)
+     - 16.2% and 31.8%, no signals
+
+A track counts as taken when a minimum wire on it would sit within the wide
+wire spacing of a strap. Signals route on M2 to M7 and used 17.9% of those
+resources in ``trial10``, so the larger M5 share leaves room. The clock trunk
+on M6 and M7 now crosses an M7 strap pair every 10.8 um. The M2 to M5 via
+stacks rise from 10,205 to 40,060, and each one takes an M3 and an M4 pad on a
+rail. The M5 pins on the north and south edges sit 1.08 um outside the core,
+where no strap reaches. The west edge pins are on M4, which carries no straps.
+M5 still crosses each macro to reach its M4 supply pins.
+
+The macro grid's halo is 1.08 um, half the placement keep-out. At 2.16 um the
+VSS rail on the lower edge of the keep-out lost every via stack under the two
+macros of a channel pair, and it dropped 19.6 mV (trial ``grid3``). Extra M5
+and M6 straps over the macros in the macro grid made the drop worse (trial
+``grid4``), so they are not used. The vias between M6 and M7 use a cut pitch
+of 0.34 by 0.08 um and those between M8 and M9 a cut pitch of 0.114 um,
+because the default arrays break the V6 spacing and the M8 to M9 via rules.
+For the flow's own analysis, M8 and M9 get a resistance of 8.4 and 8.9 mOhm a
+square, because the platform gives them none; the sign-off sets its own
+0.401 Ohm.
+
+.. list-table:: Grid trials, worst and mean drop (mV)
+   :header-rows: 1
+
+   * - trial
+     - change
+     - VDD
+     - VSS
+   * - ``grid0``
+     - old grid, rebuilt
+     - 27.8, 10.6 (4.42%)
+     - 24.8, 9.6 (3.94%)
+   * - ``grid1``
+     - M8 and M9 at 10.8 um
+     - 24.6, 7.6 (3.90%)
+     - 22.6, 7.0 (3.59%)
+   * - ``grid2``
+     - and M5 at 5.4 um
+     - 13.3, 5.5 (2.12%)
+     - 20.5, 5.2 (3.25%)
+   * - ``grid3``
+     - and M7 0.288 um at 10.8 um
+     - 10.8, 4.4 (1.72%)
+     - 19.6, 4.4 (3.11%)
+   * - ``grid4``
+     - ``grid3`` and macro straps
+     - 14.1, 4.6 (2.24%)
+     - 19.7, 4.4 (3.13%)
+   * - ``grid5``
+     - ``grid3`` and halo 1.08 um
+     - 10.8, 4.4 (1.72%)
+     - 10.6, 4.4 (1.68%)
+   * - ``grid6``
+     - and M5 at 2.7 um
+     - 9.2, 3.8 (1.45%)
+     - 9.0, 3.7 (1.43%)
+   * - ``grid7``
+     - ``grid5`` and M6 0.544 um
+     - 10.7, 4.3 (1.70%)
+     - 10.0, 4.1 (1.58%)
+   * - ``grid8``
+     - ``grid6`` and M7 0.544 um
+     - 7.6, 2.4 (1.20%)
+     - 7.1, 2.1 (1.12%)
+
+``flow/pdn.tcl`` builds ``grid6``. Its worst drop is 9.2 mV (1.45%) on VDD,
+at a clock-gate cell at the east end of the west band (16.5, 105.6), and
+9.0 mV (1.43%) on VSS at the same row end. Without the 3 mW per SRAM, the same
+grid drops 8.6 mV (1.36%) and 8.4 mV (1.33%). M7 now has the largest share.
+``grid8`` is the reserve if the margin is needed: it takes 12.0% of the M7
+tracks instead of 7.3%.
 
 Results
 -------

@@ -135,3 +135,18 @@ proc second_stage { inst } {
   }
   return NULL
 }
+
+# a bus of ports in bit order
+proc bus_ports { block bus } {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit] } {
+      lappend ports [list $bit $bterm]
+    }
+  }
+  set sorted {}
+  foreach port [lsort -integer -index 0 $ports] {
+    lappend sorted [lindex $port 1]
+  }
+  return $sorted
+}

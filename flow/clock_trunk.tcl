@@ -147,25 +147,31 @@ for { set t 0 } { $t < [llength $taps] } { incr t } {
 close $report
 puts [exec cat $::env(REPORTS_DIR)/clock_trunk.txt]
 
-# double width and spacing on the trunk; the upper levels of the tree get the rule at global route
+# wide trunk
+# The deck forbids an even multiple of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the
+# width table allows 0.032, 0.16, 0.288 um and up. The trunk takes 0.16 um there and the default
+# width below M6. The rule keeps the default spacing: with the wide wire's 0.072 um in it, the
+# global router stopped on a negative edge usage (GRT-0228), and the detailed router applies
+# the spacing table to the wide wire anyway.
 set tech [$db getTech]
 set widths {}
 set spacings {}
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  set scale [expr { $layer in {M6 M7} ? 2.0 : 1.0 }]
-  lappend widths $layer [expr { $scale * [$tech_layer getWidth] / $dbu }]
-  lappend spacings $layer [expr { $scale * [$tech_layer getSpacing] / $dbu }]
+  set width [expr { double([$tech_layer getWidth]) / $dbu }]
+  lappend widths $layer [expr { $layer in {M6 M7} ? 0.16 : $width }]
+  lappend spacings $layer [expr { double([$tech_layer getSpacing]) / $dbu }]
 }
-create_ndr -name clock_double_width -width $widths -spacing $spacings
-assign_ndr -ndr clock_double_width -net clock_trunk
+create_ndr -name clock_trunk_wide -width $widths -spacing $spacings
+assign_ndr -ndr clock_trunk_wide -net clock_trunk
 
 # padding of the nearer taps
 # The trunk's delay to each tap is an Elmore sum on M6 at the rule's width, and each nearer tap
-# gets as many pad buffers ahead of it as come nearest to its lag behind the farthest tap.
+# gets as many whole pad buffers as fit in its lag behind the farthest tap. A pad too many would
+# make that tap the latest, and its lanes' port registers with it.
 set scene [sta::find_scene slow]
 set m6 [$tech findLayer M6]
-set trunk_width [[[$block findNonDefaultRule clock_double_width] getLayerRule $m6] getWidth]
+set trunk_width [[[$block findNonDefaultRule clock_trunk_wide] getLayerRule $m6] getWidth]
 set ohm_per_um [expr { [est::layer_resistance $m6 $scene] * 1e-6 * [$m6 getWidth] / $trunk_width }]
 set farad_per_um [expr { [est::layer_capacitance $m6 $scene] * 1e-6 }]
 set tap_pin [get_lib_pins -of_objects [get_lib_cells */$::env(CLOCK_TAP_CELL)] -filter "direction==input"]
@@ -186,7 +192,7 @@ set latest [tcl::mathfunc::max {*}$elmore]
 set pad_master [$db findMaster $::env(CLOCK_PAD_CELL)]
 set trunk_report {}
 foreach tap $taps wire $elmore name $tap_names {
-  set pads [expr { int(round(($latest - $wire) / $::env(CLOCK_PAD_DELAY))) }]
+  set pads [expr { int(($latest - $wire) / $::env(CLOCK_PAD_DELAY)) }]
   set head $tap
   for { set p 1 } { $p <= $pads } { incr p } {
     set pad [odb::dbInst_create $block $pad_master clock_pad_${name}_$p]

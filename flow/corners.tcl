@@ -14,12 +14,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Clock nets between buffers (the trunk and the upper levels of the tree) are routed on M6 and M7
-# at twice the width, so they are estimated as M6 at that width in place of the platform's
-# 51 ohm/um. Nets into registers and clock gates are estimated as signal wires.
+# Clock nets between buffers are routed on M6 and M7, so they are estimated as M6 in place of the
+# platform's 51 ohm/um. The trunk is wider still, and its own delay is computed at the clock
+# stage. Nets into registers and clock gates are estimated as signal wires.
 set m6 [[ord::get_db_tech] findLayer M6]
 set scene [lindex [sta::scenes] 0]
-set_wire_rc -clock -resistance [expr { [est::layer_resistance $m6 $scene] * 1e-9 / 2.0 }] \
+set_wire_rc -clock -resistance [expr { [est::layer_resistance $m6 $scene] * 1e-9 }] \
   -capacitance [expr { [est::layer_capacitance $m6 $scene] * 1e9 }]
 source $::env(FASTROUTE_TCL)
 

@@ -126,6 +126,75 @@ foreach inst [$block getInsts] {
   }
 }
 
+# far registers
+# The tree builder's clusters can take a register from well outside their diameter: one leaf net
+# ran 61 um on M3 to a single register, whose clock pin then saw 65 ps of slew at TT. Such a
+# register moves to the leaf net of the same branch whose driver is nearest to it.
+proc leaf_nets { net } {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } elseif { [is_register $inst] } {
+      set registers 1
+    }
+  }
+  if { $registers } {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc distance { a b } {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+source $::env(DESIGN_DIR)/clock_domains.tcl
+set reach [expr { $::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron] }]
+set far 0
+set moved 0
+foreach name $tree_nets {
+  set leaves [leaf_nets [$block findNet $name]]
+  set drivers {}
+  foreach leaf $leaves {
+    dict set drivers $leaf [[[driver_of $leaf] getInst] getLocation]
+  }
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if { ![$iterm isInputSignal] || ![is_register [$iterm getInst]] } {
+        continue
+      }
+      set place [[$iterm getInst] getLocation]
+      set own [distance $place [dict get $drivers $leaf]]
+      if { $own <= $reach } {
+        continue
+      }
+      incr far
+      set best $leaf
+      set best_distance $own
+      dict for {other driver} $drivers {
+        if { [set d [distance $place $driver]] < $best_distance } {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if { $best ne $leaf } {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+}
+puts "registers beyond [expr { $::env(CLOCK_LEAF_REACH) }] um of their leaf driver: $far, $moved moved to a nearer leaf of their branch"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -176,12 +245,17 @@ foreach inst [$block getInsts] {
     lappend roots $inst
   }
 }
+# Each pad comes out about 1.1 ps slower on the global routes than in the placement estimate. On
+# the west branch, which takes 17 pads, that made its registers the latest of the block, 19 ps
+# past the target, so the estimate is corrected by the pads a branch already has.
 set pads 0
+set root_pads {}
 for { set round 0 } { $round < 3 } { incr round } {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach root $roots {
-    dict set arrivals $root [branch_arrival $root]
+    set behind [expr { [dict exists $root_pads $root] ? [dict get $root_pads $root] : 0 }]
+    dict set arrivals $root [expr { [branch_arrival $root] + $behind * $::env(CLOCK_BRANCH_PAD_ERROR) }]
   }
   set sorted [lsort -real [dict values $arrivals]]
   set target [lindex $sorted [expr { int($::env(CLOCK_BRANCH_TARGET) / 100.0 * ([llength $sorted] - 1)) }]]
@@ -191,6 +265,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     for { set p 0 } { $p < $count } { incr p } {
       incr pads
       pad_branch $root $pads
+      dict incr root_pads $root
       incr padded
     }
   }

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 source $::env(PLATFORM_TCL)
 
 # filler in every gap; decaps would need their own spacing to the routed wires

@@ -1,9 +1,11 @@
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-COLOURS = {"die": 0xf4f4f4, "cells": 0x6a8fc8, "taps": 0xb0b0b0, "macros": 0xe0a040, "pins": 0xd02020}
+COLOURS = {"die": 0xf4f4f4, "cells": 0x9fb8de, "taps": 0xc8c8c8, "macros": 0xe0a040, "clock": 0xc00000, "pins": 0xd02020}
+CLOCK_NET = re.compile(r"^(clock_|clknet_|tap_clock_|branch_clock_|pad_clock_|feed_clock_|balance_clock_|macro_clock_)")
 
 
 def main():
@@ -13,6 +15,7 @@ def main():
     options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.net_property_name = "net"
     source = db.Layout()
     source.read(def_file, options)
     top = source.top_cell()
@@ -32,6 +35,16 @@ def main():
         else:
             kind = "cells"
         canvas.shapes(layers[kind]).insert(instance.bbox())
+    # clock wiring of a routed layout, on M4 and above
+    for layer_index in source.layer_indexes():
+        info = source.get_info(layer_index)
+        if info.name.split(".")[0] not in ("M4", "M5", "M6", "M7") or "PIN" in info.name:
+            continue
+        for shape in top.shapes(layer_index).each():
+            net = shape.property("net")
+            if net is not None and CLOCK_NET.match(str(net)):
+                canvas.shapes(layers["clock"]).insert(shape.bbox().enlarged(60, 60))
+
     # signal pins only, drawn larger; the supply pins are whole M9 straps
     for layer_index in source.layer_indexes():
         if "PIN" in source.get_info(layer_index).name:

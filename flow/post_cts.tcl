@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/4_2_cts.odb
+read_db $::env(RESULTS_DIR)/4_3_scan_restitch.odb
 
 # port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1

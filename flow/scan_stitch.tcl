@@ -6,20 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set max_length $::env(SCAN_MAX_LENGTH)
 set strip_width 10.0
 
-proc bus_ports { block bus } {
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    if { [regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit] } {
-      lappend ports [list $bit $bterm]
-    }
-  }
-  set sorted {}
-  foreach port [lsort -integer -index 0 $ports] {
-    lappend sorted [lindex $port 1]
-  }
-  return $sorted
-}
-
 set scan_inputs [bus_ports $block scan_in]
 set scan_outputs [bus_ports $block scan_out]
 set chain_count [llength $scan_inputs]

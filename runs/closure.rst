@@ -1,0 +1,132 @@
+Closure trials at global route
+==============================
+
+The first full pass (``signoff-pass``) left hold, DRC, clock-pin slew and IR
+drop open. The trials below changed the clock and scan stages and the power
+grid, and each was judged at global route before any detailed routing. Every
+trial ran from the floorplan or the clock trunk to ``5_1_grt.odb`` with 8
+threads, and its figures come from ``timing_5_1_grt.txt``, which times a fresh
+global route of that database at SS and FF with the flow's own estimates. The
+port-register line there counts 585 registers, the chain heads and tails of
+the scan ports among them, so it is a stricter list than the own check's 546.
+
+DRC
+---
+
+The first pass gave 709 markers, M6.W.3 (667) and M7.W.3 (42)::
+
+   M6.W.3 : M6 vertical width may not be an even integer multiple of its minimum width
+
+The rule of twice the width was on the trunk and on every clock net between
+buffers. The width table of M6 and M7 allows 0.032, 0.16, 0.288 um and up, so
+the trunk alone now takes 0.16 um on M6 and M7, and no other net has a width
+rule. With the table's 0.072 um spacing in the rule, the global router stopped
+on every trial::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (197, 130) usage=65443 limit=3300
+
+A global route of the clock-stage database alone passed with the default
+spacing in the rule and with no rule, and failed with 0.072 um at 0.16 and at
+0.288 um. The rule keeps the default spacing, and the detailed router applies
+the spacing table to the wide wire. The trunk's Elmore delay to the farthest
+tap fell from 42.7 to 17.1 ps.
+
+Hold
+----
+
+Hold was repaired only at the clock stage, on placement estimates, and the
+chains ran in placement order across leaf nets and lanes. The chains are now
+stitched again after the tree is built, in clock-tree order and inside each
+domain and channel (doc/flow.rst, Scan chains), hold is repaired again on the
+global routes with a margin of 5 ps, and a post-route ECO stage repairs what
+detailed routing leaves.
+
+.. list-table:: Hold repair, buffers inserted
+   :header-rows: 1
+
+   * - run
+     - clock stage, endpoints
+     - clock stage, buffers
+     - global route, endpoints
+     - global route, buffers
+   * - ``signoff-pass``
+     - 10,105
+     - 9,430
+     - not repaired
+     - 0
+   * - ``closure1``
+     - 3,117
+     - 4,054
+     - 88
+     - 112
+   * - ``closure2``
+     - 3,277
+     - 4,241
+     - 69
+     - 85
+   * - ``closure4``
+     - 3,247
+     - 4,238
+     - 74
+     - 93
+
+Clock-pin slew
+--------------
+
+In the first pass one leaf net ran 61 um on M3 to a single register of the
+lane 4 stitch unit, and its clock pin saw 65.1 ps at TT. The tree builder had
+put the register into a cluster well outside its diameter. Registers more than
+25 um from their leaf driver now move to the nearest leaf of the same branch
+(413 found, 258 moved in ``closure1``). On the global routes of ``closure2``
+the largest clock-pin slew at SS was 50.2 ps, and no pin was over 60 ps.
+
+Trials
+------
+
+.. list-table:: Figures at global route; setup at SS, hold at SS and FF, clock figures at SS
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS, TNS (ps)
+     - hold WNS (ps)
+     - insertion, latest (ps)
+     - port registers from their mean (ps)
+   * - ``closure1``
+     - trunk rule 0.16 um, far registers, scan order, hold repair at global
+       route; trunk pads rounded to the nearest count
+     - -69.7, -285.3
+     - +16.6, +3.0
+     - 338.2
+     - +40.4 (60 over 30)
+   * - ``closure2``
+     - whole trunk pads only; new power grid
+     - -15.2, -52.7
+     - +13.4, +2.4
+     - 339.0
+     - +40.3 (83 over 30)
+   * - ``closure3``
+     - branch target at the 95th percentile
+     - -20.6, -256.8
+     - +5.7, +2.5
+     - 353.6
+     - +41.6 (41 over 30)
+   * - ``closure4``
+     - target back at the 85th percentile, pads corrected by 1.1 ps each
+     - -8.3, -15.7
+     - +13.0, +5.3
+     - 336.1
+     - +33.0 (40 over 30); +29.2 at FF
+
+In ``closure1`` a pad for an 11 ps lag made the channel 0/1 tap the latest,
+and lanes 0 and 1 with it. In ``closure2`` and ``closure3`` the latest
+register was the head of the core-control chain on the west branch, behind 17
+pad buffers. Each pad came out about 1.1 ps slower on the global routes than
+in the placement estimate. A higher branch target padded more branches that
+the estimate had early and the routes had late, and the latest register went
+over 350 ps, so the target stays at the 85th percentile. With the balance
+correcting each branch's estimate by 1.1 ps for every pad it already has
+(``closure4``), the west branch is no longer the latest, setup at global
+route is within 8.3 ps on 3 endpoints and hold is met with 5.3 ps at FF. The
+latest port registers are the pixel registers of lanes 0 and 1, 33.0 ps after
+the mean at SS, and ``closure4`` is the configuration of the release run.
