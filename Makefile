@@ -156,7 +156,7 @@ gds: $(FLOW_RESULTS)/6_final.gds
 # sign-off
 # Every stage is brought up to date from the committed files, then the whole sign-off runs, then
 # the project's own checks that exist so far.
-OWN_CHECKS := check-floorplan check-insertion check-port-skew check-slvt check-xprop check-scan
+OWN_CHECKS := check-floorplan check-insertion check-port-skew check-slvt check-xprop check-scan check-own-selftest
 
 signoff:
 	@changes=$$(git status --porcelain -- . ':!build'); [ -z "$$changes" ] || \

@@ -482,14 +482,16 @@ the pixel port registers.
 
 The outline is a 2:1 rectangle sized for 54% utilization, counted as standard
 cells and macros over the core, from the netlist after scan replacement. It is
-fixed at RTL freeze. The sizes below are derived in the flow from the measured
-netlist and recorded in runs/.
+fixed at RTL freeze: a 292.14 x 146.07 um core in a 296.46 x 148.23 um die,
+given to the floorplan as numbers. The sizes below are derived in the flow from
+the measured netlist and recorded in runs/.
 
 Clocking
 --------
 
 ``clk`` enters at mid-height on the west edge and runs along a buffered trunk at
-mid-height on M6 and M7 with a tap at the west band and at each channel. The
+mid-height on M6 and M7 at 0.16 um, with a tap at the west band and at each
+channel. The
 tree builder works below the taps, with every clock-gate output net listed.
 Each clock gate is fed through a buffer beside it, so that the nets of the tap
 trees end on buffers and are routed on M6 and M7 like the trunk. The
@@ -505,10 +507,12 @@ gates included, is SLVT, because an LVT tree does not fit the 350 ps.
 Power and threshold voltage
 ---------------------------
 
-Signals are routed on M1 to M7. The grid has M1 and M2 rails, sparse straps on
-M5 to M7 (M5 also crosses every macro to reach its M4 supply pins) and a mesh on
-M8 and M9, whose straps are the block's supply pins. Static IR drop must stay
-within 2% of the supply at SS, with 3 mW added for each macro. Flops and clock
+Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5 straps every
+2.7 um (they also cross every macro to reach its M4 supply pins), M6 and M7
+straps every 10.8 um and a mesh on M8 and M9, whose straps are the block's
+supply pins. Static IR drop must stay within 2% of the supply at SS, at the
+power of the workload run with each SRAM at its Liberty power (3.0 mW at full
+rate). Flops and clock
 gates are LVT, clock buffers and clock gates are SLVT, and SLVT is held to 32% of
 the cells.
 

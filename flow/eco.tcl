@@ -70,6 +70,27 @@ exec env CHECK_ODB=$::env(RESULTS_DIR)/5_2_route.odb CHECK_SPEF=$::env(RESULTS_D
   $::env(DESIGN_DIR)/../scripts/extract_parasitics.tcl >& $::env(LOG_DIR)/5_3_eco_extract.log
 read_parasitics 5_2_route
 report_slack before
+
+# A repair reroutes across the whole die: the router's first pass over the block took 20 minutes
+# for 22 nets, and a pin left without access (DRT-1231) starts it again. So the routed database
+# is edited only where it misses setup or hold at a corner; the margin applies to that repair.
+set missed 0
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if { [sta::worst_slack_scene [sta::find_scene $corner] $side] < 0 } {
+      set missed 1
+    }
+  }
+}
+if { !$missed } {
+  set report [open $::env(REPORTS_DIR)/eco.txt a]
+  puts $report "setup and hold met at both corners: the routed database is kept as it is"
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/eco.txt]
+  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  exec cp $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_3_eco.spef
+  exit
+}
 set hold_before [hold_buffers $block]
 set pins_before [net_pins $block]
 set masters {}
@@ -151,8 +172,12 @@ while { 1 } {
     error $message
   }
   foreach {line pin} $stranded {
-    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $term_name] getNet]
     puts "unrouting [$net getName] for $pin"
     set wire [$net getWire]
     if { $wire ne "NULL" } {

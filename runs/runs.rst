@@ -149,3 +149,53 @@ stage that gives the figure.
      - -
      - -
      - signoff-pass.rst (``.ci/run``: 8 passed, 19 min 42 s)
+   * - ``closure1``
+     - 2e49b0e in part (pads rounded)
+     - global route
+     - -69.7
+     - -285.3
+     - +3.0 (FF)
+     - 0
+     - -
+     - 13,052
+     - closure.rst
+   * - ``closure2``
+     - 2e49b0e in part (branch pads not corrected)
+     - global route
+     - -15.2
+     - -52.7
+     - +2.4 (FF)
+     - 0
+     - -
+     - 13,085
+     - closure.rst
+   * - ``closure3``
+     - ``closure2`` with the branch target at 95%
+     - global route
+     - -20.6
+     - -256.8
+     - +2.5 (FF)
+     - 0
+     - -
+     - 13,163
+     - closure.rst
+   * - ``closure4``
+     - 2e49b0e
+     - global route
+     - -8.3
+     - -15.7
+     - +5.3 (FF)
+     - 0
+     - -
+     - 13,080
+     - closure.rst
+   * - ``ci``
+     - 2e49b0e
+     - placement, in a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure.rst (``.ci/run``: 8 passed, 19 min 11 s)
