@@ -251,15 +251,58 @@ foreach port $scan_inputs {
   }
   lappend heads $net
 }
+
+# A buffer on the way back from scan_out is followed only while its output serves the scan_out
+# path alone. Repair can put the last register's other loads on the same buffer, and moving that
+# buffer to the new last register changed the function of 11 registers in the first run.
+proc load_count { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
 set tails {}
 foreach port $scan_outputs {
   set sink $port
   set net [$port getNet]
-  while { [set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+  while { [load_count $net] == 1 && [set driver [driver_of $net]] ne "NULL" \
+    && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
     set sink [[$driver getInst] findITerm A]
     set net [$sink getNet]
   }
   lappend tails $sink
+}
+
+# the driver of every pin outside the scan path, to be held against the result
+proc functional_drivers { block } {
+  set drivers {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    set source [expr { $driver eq "NULL" ? [join [lmap port [$net getBTerms] { $port getName }]] \
+      : "[[$driver getInst] getName]/[[$driver getMTerm] getName]" }]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI" } {
+        dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+      }
+    }
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] eq "OUTPUT" && ![string match scan_out* [$port getName]] } {
+        dict set drivers [$port getName] $source
+      }
+    }
+  }
+  return $drivers
+}
+set drivers_before [functional_drivers $block]
+set scan_out_path {}
+foreach sink $tails {
+  if { [lsearch -exact $scan_outputs $sink] < 0 } {
+    dict set scan_out_path "[[$sink getInst] getName]/[[$sink getMTerm] getName]" 1
+  }
 }
 
 # unstitch, and remove the buffers that served only the old scan nets
@@ -342,6 +385,17 @@ dict for {inst unused} $first {
   puts $report "  [$inst getName] -> $next"
 }
 close $report
+
+set changed {}
+dict for {pin source} [functional_drivers $block] {
+  if { [dict exists $drivers_before $pin] && [dict get $drivers_before $pin] ne $source \
+    && ![dict exists $scan_out_path $pin] } {
+    lappend changed "$pin from [dict get $drivers_before $pin] to $source"
+  }
+}
+if { [llength $changed] > 0 } {
+  error "[llength $changed] pins outside the scan path changed their driver, first [lindex $changed 0]"
+}
 
 set summary [open $::env(REPORTS_DIR)/scan_restitch.txt w]
 puts $summary [format "placement order: %d hops between leaf nets, %.0f um between neighbours, %d chains over more than one lane" \
