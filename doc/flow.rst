@@ -409,6 +409,14 @@ tracks instead of 7.3%.
 Results
 -------
 
+In run ``rc1`` (runs/rc1.rst) global routing used 18.4% of the M2 to M7
+resources with no overflow, and detailed routing reached 0 markers after 5
+iterations in 1 h 11 min (peak 31.7 GB), where the first pass had needed 27
+iterations with its wide clock rule. Its final report from
+``flow/report_timing.tcl`` gave setup +4.3 ps at SS and hold +27.1 ps (SS) and
++11.9 ps (FF) on one extraction for both corners, 85,396 cells and 57.3%
+utilization. The figures of the first pass follow.
+
 ``make signoff`` from a clean checkout of commit a5f303e (run
 ``signoff-pass``) took 2 h 33 min with 8 threads, of which detailed routing
 took 1 h 49 min over 27 iterations. Its figures from ``flow/report_timing.tcl``

@@ -75,10 +75,11 @@ path runs from an input to an output. Bits 18 and 19 of each lane of
 ``pix_data`` are always 0. Port functions and the register map are given in the
 hdr_stitch interface specification, section Ports.
 
-The supplies are the M9 straps of the block's grid, 1.6 um wide and running
-from y = 1.071 to 147.159 um. ``VDD`` has 13 straps at x = 15.36 um plus
-multiples of 21.6 um, and ``VSS`` has 14 at x = 12.16 um plus multiples of
-21.6 um. The chip's M9 straps land on these. The abstract closes M1 to M9 over
+The supplies are the M9 straps of the block's grid, 1.6 um wide and 10.8 um
+apart for each net, running the height of the core. In the database of run
+``rc1``, ``VDD`` has 27 straps and ``VSS`` 28. In the views of run
+``signoff-pass`` they were 21.6 um apart. The chip's M9 straps land on these.
+The abstract closes M1 to M9 over
 the whole die apart from the pins, so the chip routes nothing across the
 block.
 
@@ -394,17 +395,13 @@ corners because the platform has one set of extraction rules.
 Not signed off
 --------------
 
-The last verdict is SIGNOFF OPEN (run ``signoff-pass``). The open items are
-listed below.
-
-- Hold misses after routing of -31.2 ps at SS, -39.0 ps at TT and -43.0 ps
-  at FF on 75, 216 and 578 endpoints, worst on scan inputs and on the
-  column-input registers. Setup is met with +3.8 ps at SS.
-- 709 DRC markers (M6.W.3 and M7.W.3) on the double-width clock wires.
-- Clock-pin slew of 65.1 ps at TT against 60 ps on 6 pins.
-- Static IR drop of 4.42% against 2%.
+The block is not signed off. The last full run, ``rc1``, met setup and hold at
+every corner, had no DRC marker and met the clock-pin slew, but its netlist
+was not equivalent to the RTL: the scan stage after the clock tree had moved
+22 repair buffers that also fed functional logic. The stage is fixed, and the
+views will be built again from the database of the run that replaces ``rc1``.
+Until then the committed abstract and models describe the database of run
+``signoff-pass``, and the IR drop on the new grid has no sign-off figure.
 
 The SRAM has only a typical timing view, so paths through it are estimates
 in the models as in the block's own timing. The models cover ``func`` only.
-The abstract and the models describe the database of run ``signoff-pass``
-and will be built again from the release database.

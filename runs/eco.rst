@@ -131,3 +131,16 @@ The stage times ``func`` at the slow and fast corners only. TT hold and the
 margin is set in ``flow/eco.mk``, not in ``flow/config.mk``. ``make`` does
 not run the stage yet: the project Makefile has to include the fragment, and
 ``6_final.odb`` and ``flow/finish.tcl`` have to take ``5_3_eco.odb``.
+
+Run ``rc1``
+-----------
+
+In the release candidate (runs/rc1.rst) the routed database met setup and
+hold on its extraction at both corners (hold +1.4 ps at FF). The 5 ps margin
+took 11 hold buffers on 22 nets, and the router's first pass over the whole
+die took 20 minutes at 35 GB before it stopped on a pin without access
+(DRT-1231). The restart could not find the instance, because it looked the
+name up without its escapes. The stage now looks it up under both names, and
+it edits the routed database only when setup or hold misses at a corner. On
+``rc1`` it then kept the database as it was. A repair that reroutes is still
+unproven to the end: no run has yet finished its detailed route.

@@ -199,3 +199,23 @@ stage that gives the figure.
      - -
      - -
      - closure.rst (``.ci/run``: 8 passed, 19 min 11 s)
+   * - ``rc1``
+     - 2e49b0e, clean clone; ECO and after at f7f2c95
+     - GDS, full sign-off
+     - +5.4
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 (deck), 0 (router)
+     - 13,080
+     - rc1.rst (SIGNOFF FAIL: netlist not equivalent, fixed at 991a1c9)
+   * - ``ci``
+     - f7f2c95
+     - placement, in a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rc1.rst (``.ci/run``: 8 passed)
