@@ -76,10 +76,13 @@ pass: their checks found nothing to fail under them.
      - 537.6 mm
      - 541.0 mm
 
-The views built from ``rc1``'s database give the ``clk`` insertion with the
-5% late derate and the port driver: 343.2 ps at SS to the latest of all sinks
-(limit 350) and 290.5 to 319.9 ps at the 546 port registers, mean 301.8 ps.
-At FF the port registers lie between 206.6 and 224.6 ps, mean 215.2 ps.
+The own checks on ``rc1``'s database, run after the verdict: ``make
+check-insertion`` gives 343.2 ps at SS to the latest of 15,087 flops and 8
+SRAM clock pins, with the 5% late derate and the port driver (limit 350 ps);
+``make check-port-skew`` puts every port register within 18.0 ps of the mean
+(301.8 ps) at SS and within 9.4 ps (mean 215.2 ps) at FF (limit 30 ps); ``make
+check-slvt`` gives 14.50% SLVT cells (limit 32%). The scan, four-state and
+self-test checks were not run on this netlist.
 
 Post-route ECO
 --------------
