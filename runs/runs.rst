@@ -219,3 +219,23 @@ stage that gives the figure.
      - -
      - -
      - rc1.rst (``.ci/run``: 8 passed)
+   * - ``ci``
+     - 9fd6ca3
+     - placement, in a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rc2.rst (``.ci/run``: 8 passed, 19 min 20 s)
+   * - ``rc2``
+     - 991a1c9, clean clone, stages to the clock tree from ``rc1``
+     - GDS, full sign-off
+     - +5.2
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (deck), 0 (router)
+     - 13,080
+     - rc2.rst (SIGNOFF FAIL: one slew miss, stale pending rows)
