@@ -117,7 +117,7 @@ SS. The block's own tree reaches its registers earlier. The figures below are
 late arrivals from the ``clk`` pin with the 5% late derate and the
 ``BUFx4_ASAP7_75t_R`` port driver, at the 546 registers on the column and
 pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built from
-the database of run ``signoff-pass``).
+the database of run ``rc2``).
 
 .. list-table::
    :header-rows: 1
@@ -128,18 +128,18 @@ the database of run ``signoff-pass``).
      - port registers, largest
      - all sinks, largest
    * - SS
-     - 299.9 ps
-     - 315.4 ps
-     - 335.3 ps
-     - 344.5 ps
+     - 296.7 ps
+     - 306.1 ps
+     - 321.8 ps
+     - 349.3 ps
    * - FF
-     - 207.3 ps
-     - 224.4 ps
-     - 247.4 ps
-     - 258.2 ps
+     - 208.8 ps
+     - 218.9 ps
+     - 230.3 ps
+     - 255.8 ps
 
-At SS the port registers are therefore clocked 34.6 ps ahead of the readout
-and ISP registers on average, and at least 14.7 ps ahead. Against a chip that
+At SS the port registers are therefore clocked 43.9 ps ahead of the readout
+and ISP registers on average, and at least 28.2 ps ahead. Against a chip that
 assumes 350 ps on both sides, this takes that much from the setup time of the
 column bus and from the hold margin of the pixel bus, and gives it to the setup
 time of the pixel bus and the hold margin of the column bus.
@@ -219,8 +219,8 @@ output carries 5 fF.
 
 The standalone constraints of the views add the arrival at the register
 nearest the mean to each budget, so they give delays from the clock pins. The
-reference arrivals in ``func`` are below (views built from the database of run
-``signoff-pass``). ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
+reference arrivals in ``func`` below are those of run ``signoff-pass``; the
+views built from run ``rc2`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
 chain and every other scan port to ``clk``.
 
 .. list-table::
@@ -304,8 +304,9 @@ high.
 Test mode and scan
 ------------------
 
-Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 719 flops
-over 15,422 flops (run ``signoff-pass``, project scan check). The chains run
+Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 744 flops
+over 15,422 flops (run ``rc2``). Chain 0 holds core control, chains 1 to 20
+five to each pair of lanes that share a channel, in clock-tree order. The chains run
 through the flops' inverting ``QN`` outputs, so patterns must come from the
 final netlist. No chain mixes clocks. Chain 21 runs on ``hclk`` and the others
 on ``clk``.
@@ -322,10 +323,10 @@ the capture edge. There is no capture mode, so the capture cycle is not timed.
 Power
 -----
 
-Power at SS over the workload run is 106.9 mW, of which the clock takes
-24.0 mW, the eight SRAMs 50.0 mW and leakage 3.6 mW (run ``signoff-pass``).
-The static IR drop at that power is 4.42% on ``VDD`` and 3.94% on ``VSS``
-against a limit of 2% (run ``signoff-pass``).
+Power at SS over the workload run is 82.9 mW, of which the clock takes
+24.4 mW, the eight SRAMs 26.0 mW (3.24 to 3.26 mW each) and leakage 3.6 mW
+(run ``rc2``). The static IR drop at that power is 1.46% against a limit of 2%
+(run ``rc2``).
 
 Views
 -----
@@ -382,8 +383,9 @@ parasitics and propagated clocks, so the clock insertion delay lies inside
 each arc. They carry no on-chip-variation derate and no clock port driver
 (which would add 10.2 ps to every arc at SS), and the chip's timing applies its
 own to them. The SS model gives 396.0 ps from ``clk`` to ``pix_data[0]`` at
-5 fF, of which 276.4 ps is the clock at the launching register, and the FF
-model gives 254.7 ps (views built from the database of run ``signoff-pass``).
+5 fF in the views of run ``signoff-pass``, of which 276.4 ps is the clock at
+the launching register; in those of run ``rc2`` it gives 407.5 ps, and the FF
+model gives 266.4 ps (views built from the database of run ``rc2``).
 The cell's area is the die's, and ``VDD`` and ``VSS`` are pg pins. Each
 corner's model is read in a timing run of its own. With both read as corners
 of one OpenSTA session, the FF corner took the SS arcs.
@@ -395,13 +397,12 @@ corners because the platform has one set of extraction rules.
 Not signed off
 --------------
 
-The block is not signed off. The last full run, ``rc1``, met setup and hold at
-every corner, had no DRC marker and met the clock-pin slew, but its netlist
-was not equivalent to the RTL: the scan stage after the clock tree had moved
-22 repair buffers that also fed functional logic. The stage is fixed, and the
-views will be built again from the database of the run that replaces ``rc1``.
-Until then the committed abstract and models describe the database of run
-``signoff-pass``, and the IR drop on the new grid has no sign-off figure.
+The block is not signed off and release 1.0 has not been made. The last full
+run, ``rc2``, met setup and hold at every corner, with no DRC marker, an IR
+drop of 1.46% and a netlist equivalent to the RTL. It missed the slew limit of
+320 ps at FF on one pin, the scan enable of the lane 6 setup clock gate
+(325.9 ps). The abstract and models in ``views/`` are built from that
+database; no sign-off run has yet compared them with a new build.
 
 The SRAM has only a typical timing view, so paths through it are estimates
 in the models as in the block's own timing. The models cover ``func`` only.
