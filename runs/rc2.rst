@@ -92,3 +92,15 @@ ps, 0.7 ps to spare), and the 546 port registers between 296.7 and 321.8 ps
 (mean 306.1 ps) at SS and between 208.8 and 230.3 ps (mean 218.9 ps) at FF.
 The hold buffers are 4,331 (4,238 at the clock stage and 93 at global route),
 against 9,430 in the first pass.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on this database, and each
+passed: the floorplan check, ``check-insertion`` (349.3 ps at SS, limit 350),
+``check-port-skew`` (every port register within 15.7 ps of the mean at SS and
+11.4 ps at FF, limit 30), ``check-slvt`` (14.48% SLVT cells, limit 32%), ``check-xprop`` on the final netlist
+and the RTL, ``check-scan`` (22 chains traced, the shift simulation passing
+through all of them) and ``check-own-selftest``, in which every check rejected
+its damaged input. The recipe exited 1 on the sign-off verdict after 2 h 6 min
+45 s.
