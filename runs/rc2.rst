@@ -104,3 +104,6 @@ and the RTL, ``check-scan`` (22 chains traced, the shift simulation passing
 through all of them) and ``check-own-selftest``, in which every check rejected
 its damaged input. The recipe exited 1 on the sign-off verdict after 2 h 6 min
 45 s.
+
+``signoff run --record`` on the same database then wrote runs/signoff.csv and
+gave the same verdict, with ``record`` not applicable.
