@@ -63,3 +63,7 @@ export GRT_HOLD_SLACK_MARGIN = 5
 # routing and finish
 export FILLER_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export ECO_HOLD_MARGIN = 5
+# slew and capacitance repair in the ECO (off: its route did not converge, runs/eco.rst), and its
+# margin in percent below the limits, for the wires that it adds (flow/eco.tcl)
+export ECO_REPAIR_ELECTRICAL = 0
+export ECO_SLEW_MARGIN = 5

@@ -29,6 +29,11 @@ proc report_slack { label } {
     puts $report $line
     puts $line
   }
+  # slew and capacitance limits over both corners, as the sign-off's electrical check reads them
+  set line [format "%-7s both  pins over the slew limit %d, over the capacitance limit %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $report $line
+  puts $line
   close $report
 }
 
@@ -73,7 +78,8 @@ report_slack before
 
 # A repair reroutes across the whole die: the router's first pass over the block took 20 minutes
 # for 22 nets, and a pin left without access (DRT-1231) starts it again. So the routed database
-# is edited only where it misses setup or hold at a corner; the margin applies to that repair.
+# is edited only where it misses setup or hold at a corner (or slew or capacitance, where their
+# repair is on); the margins apply to that repair.
 set missed 0
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -82,9 +88,20 @@ foreach corner {slow fast} {
     }
   }
 }
+# The slew and capacitance repair is off unless ECO_REPAIR_ELECTRICAL is 1: on the database of
+# run rc2 its route did not converge (runs/eco.rst, run eco-slew), so a miss of those limits is
+# reported here and left to the sign-off's electrical check.
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+if { $electrical > 0 && $::env(ECO_REPAIR_ELECTRICAL) } {
+  set missed 1
+} elseif { $electrical > 0 } {
+  set report [open $::env(REPORTS_DIR)/eco.txt a]
+  puts $report "slew or capacitance missed on $electrical pins: not repaired, ECO_REPAIR_ELECTRICAL is 0"
+  close $report
+}
 if { !$missed } {
   set report [open $::env(REPORTS_DIR)/eco.txt a]
-  puts $report "setup and hold met at both corners: the routed database is kept as it is"
+  puts $report "setup and hold met at both corners, nothing else to repair: the routed database is kept as it is"
   close $report
   puts [exec cat $::env(REPORTS_DIR)/eco.txt]
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
@@ -98,12 +115,18 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# hold, then setup
+# slew and capacitance, then hold, then setup
+# The slew repair keeps a margin below the limit, because the new wires are estimated, not
+# extracted: in run rc2 a scan-enable net of 106 um, repaired on global-route estimates, came
+# out of the extraction at 325.9 ps against 320 at FF.
 # The parasitics source stays at placement, as corners.tcl left it, so edited nets get Steiner
 # estimates and the others keep their extracted values. Hold repair stops with RSZ-3009 at the
 # registers that the port delays refer to, so they are released for it and kept again for setup
 # repair, which could resize them.
 global_route -start_incremental
+if { $electrical > 0 && $::env(ECO_REPAIR_ELECTRICAL) } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 unset_dont_touch $::reference_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_touch $::reference_cells
@@ -164,7 +187,7 @@ while { 1 } {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   } message]
   set output [utl::teeStringEnd]
-  set stranded [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  set stranded [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
   if { !$failed } {
     break
   }

@@ -144,3 +144,55 @@ name up without its escapes. The stage now looks it up under both names, and
 it edits the routed database only when setup or hold misses at a corner. On
 ``rc1`` it then kept the database as it was. A repair that reroutes is still
 unproven to the end: no run has yet finished its detailed route.
+
+Run ``eco-slew``: slew repair on the database of ``rc2``
+-------------------------------------------------------
+
+``rc2`` missed one slew limit: the scan enable of the lane 6 setup clock
+gate, 325.9 ps at FF against 320 ps (runs/rc2.rst). That pin is on a
+scan-enable net of 50 pins driven by one ``BUFx24``: 47 scan flops of lanes
+5 to 7 in the north band around (205 to 231, 139 to 147) um, the lane 5
+writeback clock gate at (205.4, 119.1) um and this clock gate at (244.5,
+78.3) um, 67 um south of the others. In a session on the same database its
+slew was 272.8:310.9 ps at SS and 292.6:325.9 ps at FF on the extraction
+(rise:fall, the same figure as the sign-off), 149.1:167.0 and 151.0:165.8 ps
+on placement estimates, and 218.2:245.2 and 227.9:250.5 ps on the global
+routes rebuilt from ``5_1_grt.odb`` (``probe-grt``). The global-route
+estimate that the repairs steer by is 21% (SS) to 23% (FF) below the
+extraction on this net,
+so the global-route repair, at no margin, saw nothing to mend.
+
+``eco-slew`` ran ``flow/eco.tcl`` with a slew and capacitance repair ahead
+of the hold repair (``repair_design`` at a 5% margin) on a copy of
+``rc2``'s ``5_2_route.odb``, with 8 threads, from the working tree after
+commit 44ff022. The repair did what it should::
+
+   before  both  pins over the slew limit 1, over the capacitance limit 0
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO RSZ-0046] Found 16 endpoints with hold violations.
+       final |       0 |      16 |            0 |    +0.0% |   5.082 |   0.000 | g_lane[1].u_lane.u_stitch.entry[63]$_DFF_P_/D
+   cells new or resized: 18, nets routed again: 35
+
+The 16 hold endpoints were those under the 5 ps margin at FF (worst +2.2
+ps). Legalisation moved 18 cells, at most 6.9 um. The detailed route of the
+35 nets did not converge: the router's first iteration over the whole die
+took 23 min 22 s (peak 34.7 GB) and left 1,428 markers, the second took 21
+min 59 s and left 1,387, and the third stopped at 50% on a scan-in pin
+without access point::
+
+   [ERROR DRT-1231] Pin g_lane\[7\].u_lane.u_stitch.product_entry\[39\]$_DFF_P_/SI does not have access point
+   unrouting _003968_ for g_lane\[7\].u_lane.u_stitch.product_entry\[39\]$_DFF_P_/SI
+
+The restart found the instance under its escaped name, took the wires off
+that net and started the router again; its first iteration then rose from
+1,387 to 2,653 markers by 90%. The run was stopped there, after 1 h 21 min.
+Each first iteration added about 1,300 markers over the die, where the full
+route of ``rc2`` had reached 0, so the router does not treat the routed
+wires as finished work at this size. No extraction of the result exists.
+
+The slew and capacitance repair stays in ``flow/eco.tcl`` behind
+``ECO_REPAIR_ELECTRICAL``, which ``flow/config.mk`` sets to 0: the stage
+reports a miss of those limits in ``eco.txt`` and leaves it to the sign-off.
+The hold and setup repair, which is on, reroutes the same way and so has
+the same open question; it has not been needed since ``rc1``.
