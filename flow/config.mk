@@ -59,6 +59,8 @@ export MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_SL
 export MACRO_CLOCK_CELL_DELAY = 20
 export CTS_HOLD_SLACK_MARGIN = 12
 export GRT_HOLD_SLACK_MARGIN = 5
+# percent below the slew and capacitance limits for the repair on the global routes (flow/global_route.tcl)
+export GRT_SLEW_MARGIN = 25
 
 # routing and finish
 export FILLER_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -130,3 +130,64 @@ correcting each branch's estimate by 1.1 ps for every pad it already has
 route is within 8.3 ps on 3 endpoints and hold is met with 5.3 ps at FF. The
 latest port registers are the pixel registers of lanes 0 and 1, 33.0 ps after
 the mean at SS, and ``closure4`` is the configuration of the release run.
+
+Slew
+----
+
+``rc2`` (runs/rc2.rst) missed one slew limit, on the scan enable of the lane
+6 setup clock gate: 325.9 ps at FF against 320 ps (310.9 ps at SS, 314.0 ps at
+TT). The pin sits on a scan-enable net of 50 pins, driven by one ``BUFx24`` at
+(205.6, 145.8) um: 47 scan flops of lanes 5 to 7 in the north band, the lane
+5 writeback clock gate, and this clock gate at (244.5, 78.3) um, 106 um of
+Manhattan distance from the driver. On the same database the pin read
+245.2 ps at SS and 250.5 ps at FF on a fresh global route (``probe-grt``,
+from ``rc2``'s ``5_1_grt.odb``), 21 to 23% below the extraction.
+
+Each trial below ran the global-route stage alone from ``rc2``'s
+``4_cts.odb`` with 8 threads, and was judged by whether the repair reached
+that net and by its cell counts, before any detailed routing.
+
+.. list-table:: Slew trials
+   :header-rows: 1
+
+   * - run
+     - change
+     - slew repair
+     - setup repair, hold repair
+     - the scan-enable net
+   * - ``rc2``
+     - repair at no margin, test inputs under case analysis
+     - 5 nets, 9 buffers
+     - 215 endpoints; 75 endpoints, 93 buffers
+     - as placed
+   * - ``eco-slew``
+     - slew repair in the post-route ECO (runs/eco.rst)
+     - 1 net, 2 buffers
+     - none; 16 endpoints, 16 buffers
+     - split, but the route of the edit did not converge
+   * - ``grt25``
+     - margin of 25% at global route
+     - 39 nets, 76 buffers
+     - 214 endpoints; 75 endpoints, 93 buffers
+     - unchanged
+   * - ``grtmwl``
+     - no margin, longest wire 80 um
+     - 5 slew nets and 624 long wires, 662 buffers
+     - 205 endpoints; 92 endpoints, 113 buffers
+     - unchanged
+   * - ``grtcase``
+     - margin of 25%, test inputs out of case analysis during the repair
+     - 42 nets, 79 buffers
+     - 214 endpoints; 75 endpoints, 93 buffers
+     - split: a new ``BUFx24`` at (212.3, 145.5) um drives the clock gate
+       and 41 other pins
+
+Neither a margin nor a wire-length limit reached the net in ``grt25`` and
+``grtmwl``, because the repair skips nets behind a constant, and ``func``
+holds ``scan_en`` and ``test_mode`` at 0. The placement stage already takes
+them out of case analysis for its repair (flow/detail_place.tcl), but the
+clock and global-route stages did not, so the scan-enable tree kept the
+wiring it had at placement while the tree, the hold buffers and the routes
+changed around it. ``grtcase`` frees them during the slew repair on the global
+routes, with the 25% margin for the estimate's measured gap, and is the
+configuration in flow/global_route.tcl and flow/config.mk.
