@@ -116,8 +116,8 @@ The readout and the ISP are balanced to a ``clk`` insertion delay of 350 ps at
 SS. The block's own tree reaches its registers earlier. The figures below are
 late arrivals from the ``clk`` pin with the 5% late derate and the
 ``BUFx4_ASAP7_75t_R`` port driver, at the 546 registers on the column and
-pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built from
-the database of run ``rc2``).
+pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built in
+run ``release-1.0``, release 1.0, whose database is that of run ``rc2``).
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ output carries 5 fF.
 The standalone constraints of the views add the arrival at the register
 nearest the mean to each budget, so they give delays from the clock pins. The
 reference arrivals in ``func`` below are those of run ``signoff-pass``; the
-views built from run ``rc2`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
+views built in run ``release-1.0`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
 chain and every other scan port to ``clk``.
 
 .. list-table::
@@ -305,7 +305,7 @@ Test mode and scan
 ------------------
 
 Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 744 flops
-over 15,422 flops (run ``rc2``). Chain 0 holds core control, chains 1 to 20
+over 15,422 flops (run ``release-1.0``). Chain 0 holds core control, chains 1 to 20
 five to each pair of lanes that share a channel, in clock-tree order. The chains run
 through the flops' inverting ``QN`` outputs, so patterns must come from the
 final netlist. No chain mixes clocks. Chain 21 runs on ``hclk`` and the others
@@ -325,8 +325,8 @@ Power
 
 Power at SS over the workload run is 82.9 mW, of which the clock takes
 24.4 mW, the eight SRAMs 26.0 mW (3.24 to 3.26 mW each) and leakage 3.6 mW
-(run ``rc2``). The static IR drop at that power is 1.46% against a limit of 2%
-(run ``rc2``).
+(run ``release-1.0``). The static IR drop at that power is 1.46% against a
+limit of 2% (run ``release-1.0``).
 
 Views
 -----
@@ -384,8 +384,8 @@ each arc. They carry no on-chip-variation derate and no clock port driver
 (which would add 10.2 ps to every arc at SS), and the chip's timing applies its
 own to them. The SS model gives 396.0 ps from ``clk`` to ``pix_data[0]`` at
 5 fF in the views of run ``signoff-pass``, of which 276.4 ps is the clock at
-the launching register; in those of run ``rc2`` it gives 407.5 ps, and the FF
-model gives 266.4 ps (views built from the database of run ``rc2``).
+the launching register; in those of run ``release-1.0`` (release 1.0) it
+gives 407.5 ps, and the FF model gives 266.4 ps.
 The cell's area is the die's, and ``VDD`` and ``VSS`` are pg pins. Each
 corner's model is read in a timing run of its own. With both read as corners
 of one OpenSTA session, the FF corner took the SS arcs.
@@ -397,12 +397,15 @@ corners because the platform has one set of extraction rules.
 Not signed off
 --------------
 
-The block is not signed off and release 1.0 has not been made. The last full
-run, ``rc2``, met setup and hold at every corner, with no DRC marker, an IR
-drop of 1.46% and a netlist equivalent to the RTL. It missed the slew limit of
-320 ps at FF on one pin, the scan enable of the lane 6 setup clock gate
-(325.9 ps). The abstract and models in ``views/`` are built from that
-database; no sign-off run has yet compared them with a new build.
+The block is not signed off. Release 1.0 (commit 44ff022, run
+``release-1.0``) met setup and hold at every corner, with no DRC marker, an IR
+drop of 1.46% and a netlist equivalent to the RTL, and its committed views
+equal the ones it built. It missed the slew limit of 320 ps at FF on one pin,
+the scan enable of the lane 6 setup clock gate (325.9 ps). That pin is the clock gate's test enable, which ``func`` holds at
+0 and the tester changes only between shift and capture, and the gate's
+Liberty tables end at 320 ps, so the timing of that one pin is extrapolated. The clock insertion delay at SS
+is 349.3 ps, 0.7 ps inside the 350 ps to which the readout and the ISP are
+balanced.
 
 The SRAM has only a typical timing view, so paths through it are estimates
 in the models as in the block's own timing. The models cover ``func`` only.

@@ -538,3 +538,10 @@ pass to GDS called for no RTL change: setup at SS closed by repair in the
 flow, and every other miss lies in the clock tree or the layout. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, recorded in runs/ with the change.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 44ff022, built and judged from a clean checkout in run
+``release-1.0`` (runs/release-1.0.rst). Its sign-off verdict is SIGNOFF
+OPEN: one slew limit is missed on one pin, so the design is not signed off.

@@ -239,3 +239,33 @@ stage that gives the figure.
      - 0 (deck), 0 (router)
      - 13,080
      - rc2.rst (SIGNOFF FAIL: one slew miss, stale pending rows)
+   * - ``eco-slew``
+     - 44ff022 working tree, from ``rc2``'s ``5_2_route.odb``
+     - post-route ECO, stopped in detailed routing
+     - +5.2 (before)
+     - 0
+     - +2.2 (FF, before)
+     - -
+     - 2,653 (router, not converging)
+     - -
+     - eco.rst (slew repair in the ECO)
+   * - ``grt25``, ``grtmwl``, ``grtcase``
+     - 44ff022 working tree, from ``rc2``'s ``4_cts.odb``
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - closure.rst (Slew)
+   * - ``release-1.0``
+     - 44ff022, clean clone, empty build folder and HOME
+     - GDS, views, full sign-off, own checks, ``--release``
+     - +5.2
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (deck), 0 (router)
+     - 13,080
+     - release-1.0.rst (SIGNOFF OPEN: one slew miss)
