@@ -67,7 +67,9 @@ Stages
      - ``flow/global_route.tcl``
      - ``5_1_grt.odb``
      - M2 to M7, clock nets between buffers on M6 and M7; slew, setup and hold
-       repaired again on the global routes
+       repaired again on the global routes, the slew with ``scan_en`` and
+       ``test_mode`` out of case analysis and 25% below the limit
+       (runs/closure.rst, Slew)
    * - detailed route
      - ``flow/detail_route.tcl``
      - ``5_2_route.odb``
@@ -75,8 +77,10 @@ Stages
    * - post-route ECO
      - ``flow/eco.tcl``
      - ``5_3_eco.odb``
-     - extraction, hold then setup repair on the extracted parasitics, new and
-       resized cells legalised, their nets routed again
+     - extraction; only where setup or hold misses: hold then setup repair on
+       the extracted parasitics, new and resized cells legalised, their nets
+       routed again. Slew and capacitance misses are reported; their repair
+       is off (``ECO_REPAIR_ELECTRICAL``, runs/eco.rst)
    * - finish
      - ``flow/finish.tcl``, ORFS ``do-gds``
      - ``6_final.odb``, ``6_final.gds``

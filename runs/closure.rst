@@ -190,4 +190,8 @@ clock and global-route stages did not, so the scan-enable tree kept the
 wiring it had at placement while the tree, the hold buffers and the routes
 changed around it. ``grtcase`` frees them during the slew repair on the global
 routes, with the 25% margin for the estimate's measured gap, and is the
-configuration in flow/global_route.tcl and flow/config.mk.
+configuration in flow/global_route.tcl and flow/config.mk. On a fresh global
+route of its ``5_1_grt.odb`` (``probe-grtcase``) the clock gate's scan enable
+read 162.6 ps at SS and FF, against 245.2 and 250.5 ps for ``rc2``, and no pin
+was over the slew limit. The setup and hold repairs after it did the same
+work as in ``rc2``.
