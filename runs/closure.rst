@@ -195,3 +195,18 @@ route of its ``5_1_grt.odb`` (``probe-grtcase``) the clock gate's scan enable
 read 162.6 ps at SS and FF, against 245.2 and 250.5 ps for ``rc2``, and no pin
 was over the slew limit. The setup and hold repairs after it did the same
 work as in ``rc2``.
+
+``grtcase`` was then routed (``flow/detail_route.tcl``, 8 threads, 1 h 25 min
+36 s beside other jobs, peak 32.3 GB): 22,507 markers after the first
+iteration, 2,414 after the second and 0 after the seventh, as in ``rc2``. The
+post-route ECO stage of commit 90214e3 then extracted it and timed it at SS
+and FF, and kept the database unchanged::
+
+   before  slow  setup WNS    5.5 ps, TNS      0.0 ps,    0 endpoints  hold WNS   21.2 ps, TNS      0.0 ps,    0 endpoints
+   before  fast  setup WNS  180.2 ps, TNS      0.0 ps,    0 endpoints  hold WNS    1.2 ps, TNS      0.0 ps,    0 endpoints
+   before  both  pins over the slew limit 0, over the capacitance limit 0
+
+So on the extraction no pin misses the slew or capacitance limit at SS or FF.
+These are the stage's own figures, not the sign-off's: TT, the sign-off's
+electrical check, the insertion delay and the other checks have not been
+run on this database, and no ``make signoff`` has used the change yet.

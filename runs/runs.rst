@@ -259,6 +259,16 @@ stage that gives the figure.
      - -
      - -
      - closure.rst (Slew)
+   * - ``grtcase``, routed
+     - 472cf4b's global route, ECO stage of 90214e3
+     - post-route ECO (extraction, SS and FF)
+     - +5.5
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - closure.rst (Slew: no slew miss on the extraction)
    * - ``release-1.0``
      - 44ff022, clean clone, empty build folder and HOME
      - GDS, views, full sign-off, own checks, ``--release``
