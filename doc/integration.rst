@@ -117,7 +117,7 @@ SS. The block's own tree reaches its registers earlier. The figures below are
 late arrivals from the ``clk`` pin with the 5% late derate and the
 ``BUFx4_ASAP7_75t_R`` port driver, at the 546 registers on the column and
 pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built in
-run ``release-1.0``, release 1.0, whose database is that of run ``rc2``).
+run ``release-1.1``, release 1.1, whose database is that of run ``rc3``).
 
 .. list-table::
    :header-rows: 1
@@ -128,17 +128,17 @@ run ``release-1.0``, release 1.0, whose database is that of run ``rc2``).
      - port registers, largest
      - all sinks, largest
    * - SS
-     - 296.7 ps
-     - 306.1 ps
+     - 296.6 ps
+     - 305.9 ps
      - 321.8 ps
-     - 349.3 ps
+     - 349.2 ps
    * - FF
-     - 208.8 ps
-     - 218.9 ps
-     - 230.3 ps
-     - 255.8 ps
+     - 208.5 ps
+     - 218.8 ps
+     - 230.0 ps
+     - 255.7 ps
 
-At SS the port registers are therefore clocked 43.9 ps ahead of the readout
+At SS the port registers are therefore clocked 44.1 ps ahead of the readout
 and ISP registers on average, and at least 28.2 ps ahead. Against a chip that
 assumes 350 ps on both sides, this takes that much from the setup time of the
 column bus and from the hold margin of the pixel bus, and gives it to the setup
@@ -220,7 +220,7 @@ output carries 5 fF.
 The standalone constraints of the views add the arrival at the register
 nearest the mean to each budget, so they give delays from the clock pins. The
 reference arrivals in ``func`` below are those of run ``signoff-pass``; the
-views built in run ``release-1.0`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
+views built in run ``release-1.1`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
 chain and every other scan port to ``clk``.
 
 .. list-table::
@@ -305,7 +305,7 @@ Test mode and scan
 ------------------
 
 Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 744 flops
-over 15,422 flops (run ``release-1.0``). Chain 0 holds core control, chains 1 to 20
+over 15,422 flops (run ``release-1.1``). Chain 0 holds core control, chains 1 to 20
 five to each pair of lanes that share a channel, in clock-tree order. The chains run
 through the flops' inverting ``QN`` outputs, so patterns must come from the
 final netlist. No chain mixes clocks. Chain 21 runs on ``hclk`` and the others
@@ -324,9 +324,9 @@ Power
 -----
 
 Power at SS over the workload run is 82.9 mW, of which the clock takes
-24.4 mW, the eight SRAMs 26.0 mW (3.24 to 3.26 mW each) and leakage 3.6 mW
-(run ``release-1.0``). The static IR drop at that power is 1.46% against a
-limit of 2% (run ``release-1.0``).
+24.4 mW, the eight SRAMs 26.0 mW (3.24 to 3.27 mW each) and leakage 3.6 mW
+(run ``release-1.1``). The static IR drop at that power is 1.41% on VDD and
+1.46% on VSS against a limit of 2% (run ``release-1.1``).
 
 Views
 -----
@@ -384,8 +384,8 @@ each arc. They carry no on-chip-variation derate and no clock port driver
 (which would add 10.2 ps to every arc at SS), and the chip's timing applies its
 own to them. The SS model gives 396.0 ps from ``clk`` to ``pix_data[0]`` at
 5 fF in the views of run ``signoff-pass``, of which 276.4 ps is the clock at
-the launching register; in those of run ``release-1.0`` (release 1.0) it
-gives 407.5 ps, and the FF model gives 266.4 ps.
+the launching register; in those of run ``release-1.1`` (release 1.1) it
+gives 407.6 ps, and the FF model gives 266.7 ps.
 The cell's area is the die's, and ``VDD`` and ``VSS`` are pg pins. Each
 corner's model is read in a timing run of its own. With both read as corners
 of one OpenSTA session, the FF corner took the SS arcs.
@@ -394,18 +394,22 @@ The standalone constraints hold only with propagated clocks on this layout,
 and are built again with every new database. There is one SPEF for both
 corners because the platform has one set of extraction rules.
 
-Not signed off
---------------
+Sign-off and margins
+--------------------
 
-The block is not signed off. Release 1.0 (commit 44ff022, run
-``release-1.0``) met setup and hold at every corner, with no DRC marker, an IR
-drop of 1.46% and a netlist equivalent to the RTL, and its committed views
-equal the ones it built. It missed the slew limit of 320 ps at FF on one pin,
-the scan enable of the lane 6 setup clock gate (325.9 ps). That pin is the clock gate's test enable, which ``func`` holds at
-0 and the tester changes only between shift and capture, and the gate's
-Liberty tables end at 320 ps, so the timing of that one pin is extrapolated. The clock insertion delay at SS
-is 349.3 ps, 0.7 ps inside the 350 ps to which the readout and the ISP are
-balanced.
+Release 1.1 (commit e1ff75a, run ``release-1.1``) is signed off: ``make
+signoff`` from a clean checkout gave SIGNOFF PASS with nothing pending, and
+every own check passed. Setup and hold are met at SS, TT and FF in both
+modes, no pin misses a slew or capacitance limit, there is no DRC marker, the
+IR drop is 1.46%, the netlist is equivalent to the RTL, and the committed
+views equal the ones it built. Two margins are thin:
+
+- Hold inside the block is +1.2 ps at FF, on a register-to-register path in
+  lane 1. Flat timing at a top level can be 4 to 6 ps worse for hold inside a
+  block than the block's own, so the chip's timing should judge the block
+  flat, with its netlist and SPEF, before it relies on the models.
+- The clock insertion delay at SS is 349.2 ps, 0.8 ps inside the 350 ps to
+  which the readout and the ISP are balanced.
 
 The SRAM has only a typical timing view, so paths through it are estimates
 in the models as in the block's own timing. The models cover ``func`` only.

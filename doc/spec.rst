@@ -545,3 +545,12 @@ Release 1.0
 Release 1.0 is commit 44ff022, built and judged from a clean checkout in run
 ``release-1.0`` (runs/release-1.0.rst). Its sign-off verdict is SIGNOFF
 OPEN: one slew limit is missed on one pin, so the design is not signed off.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e1ff75a, built and judged from a clean checkout in run
+``release-1.1`` (runs/release-1.1.rst). Its sign-off verdict is SIGNOFF PASS
+with nothing pending, and every own check passes, so the design is signed
+off. It differs from release 1.0 in the flow's slew repair on the global
+routes (runs/closure.rst, Slew); the RTL is unchanged.

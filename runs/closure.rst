@@ -210,3 +210,62 @@ So on the extraction no pin misses the slew or capacitance limit at SS or FF.
 These are the stage's own figures, not the sign-off's: TT, the sign-off's
 electrical check, the insertion delay and the other checks have not been
 run on this database, and no ``make signoff`` has used the change yet.
+
+Run ``rc3`` (runs/release-1.1.rst) then ran ``make signoff`` on a clean clone
+of commit 46e36db, which carries the change. Its routed database is byte for
+byte that of ``grtcase``, and the sign-off's electrical check found no pin
+over the slew or capacitance limit in either mode at SS, TT or FF::
+
+   electrical pass slew/func/FF | 0 pins over; worst _104859_/B 0.2345 ns (at most 0.32)
+   electrical pass slew/func/SS | 0 pins over; worst _122665_/A2 0.2831 ns (at most 0.32)
+
+``rc3`` failed only on the pending row, which no longer covered a miss, and
+on the views of the older database; the row was removed and the views renewed
+for run ``release-1.1``, which passed. The slew class is closed.
+
+Hold at FF
+----------
+
+Hold is met, but thinly at FF: +2.2 ps in ``rc2`` and +1.2 ps in ``rc3`` and
+``release-1.1``, on ``g_lane[1].u_lane.base0_copy[12]`` to
+``g_lane[1].u_lane.u_segment.base[12]``. Flat timing at a top level can lose
+4 to 6 ps of hold inside a block, so this is less margin than integration
+needs. The global-route stage repairs hold to a 5 ps margin on its own
+estimates, and the global-route report of ``grtcase`` (a fresh global route
+of its ``5_1_grt.odb``, ``flow/report_timing.tcl``) read hold +3.5 ps at FF,
+2.3 ps above the extraction's +1.2 ps.
+
+Trial ``grthold`` ran the global-route stage of commit 46e36db with
+``GRT_HOLD_SLACK_MARGIN`` at 10 ps from ``grtcase``'s ``4_cts.odb``, with 4
+threads; a rerun with 8 threads through ``make`` wrote the same
+``route.guide``.
+
+.. list-table:: Hold margin on the global routes
+   :header-rows: 1
+
+   * - run
+     - margin
+     - hold repair
+     - global-route report, SS setup
+     - global-route report, hold SS / FF
+     - after extraction, hold FF
+   * - ``grtcase``
+     - 5 ps
+     - 75 endpoints, 93 buffers
+     - -9.9 ps
+     - +14.2 / +3.5 ps
+     - +1.2 ps
+   * - ``grthold``
+     - 10 ps
+     - 277 endpoints, 309 buffers
+     - -10.1 ps
+     - +11.3 / +8.6 ps
+     - not routed
+
+The setup repair before it did the same work in both, and the extra 216
+buffers left setup on the global routes where it was. The detailed route of
+the 8-thread rerun was ended by the kernel's out-of-memory killer 31 minutes
+in, while the sign-off of ``rc3`` shared the machine, and has not been
+repeated, so no figure after extraction exists for this margin. The 10 ps margin is
+not in the flow: a change there needs a routed trial, new views and a full
+clean run.

@@ -279,3 +279,33 @@ stage that gives the figure.
      - 0 (deck), 0 (router)
      - 13,080
      - release-1.0.rst (SIGNOFF OPEN: one slew miss)
+   * - ``rc3``
+     - 46e36db, clean clone, empty build folder and HOME
+     - GDS, views, full sign-off, own checks
+     - +5.5
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (deck), 0 (router)
+     - 13,091
+     - release-1.1.rst (SIGNOFF FAIL: stale pending row, views of ``rc2``)
+   * - ``grthold``
+     - 46e36db with ``GRT_HOLD_SLACK_MARGIN=10``, from ``rc3``'s ``4_cts.odb``
+     - global route (its detailed route was ended by the memory limit)
+     - -10.1 (global-route report)
+     - -49.9
+     - +8.6 (FF, global-route report)
+     - 0
+     - -
+     - 13,107
+     - closure.rst (Hold at FF)
+   * - ``release-1.1``
+     - e1ff75a, clean clone, empty build folder and HOME
+     - GDS, views, full sign-off, own checks
+     - +5.5
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (deck), 0 (router)
+     - 13,091
+     - release-1.1.rst (SIGNOFF PASS)
