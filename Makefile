@@ -154,8 +154,9 @@ $(FLOW_REPORTS)/timing_6_final.txt: $(FLOW_RESULTS)/6_final.odb \
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # sign-off
-# Every stage is brought up to date from the committed files, then the whole sign-off runs, then
-# the project's own checks that exist so far.
+# Every stage of release 1.1 is brought up to date from the committed files and signed off, then
+# ECO 1 runs on its routed database and is signed off in turn, with the project's own checks on the
+# ECO database.
 OWN_CHECKS := check-floorplan check-insertion check-port-skew check-slvt check-xprop check-scan check-own-selftest
 
 signoff:
@@ -164,10 +165,11 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	@status=0; signoff run signoff/hdr_stitch.toml || status=1; \
-	for check in $(OWN_CHECKS); do \
-		if grep -qs "^$$check:" $(MAKEFILE_LIST); then $(MAKE) --no-print-directory $$check || status=1; \
-		else echo "signoff: $$check is not written yet"; fi; \
-	done; exit $$status
+	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco1-views; } || status=1; \
+	signoff run signoff/hdr_stitch_eco1.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
 
 # floorplan and scan targets
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -200,4 +202,5 @@ clean-flow:
 include flow/eco.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco1.mk
 include ci.mk

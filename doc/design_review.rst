@@ -173,3 +173,62 @@ Second review
        returns from the fabric side, so both toggles stand at 0 first; the
        minimum length only has to make the reset visible to ``hclk``.
      - bench ``+test=reset_replay``
+
+Change request CR-1
+-------------------
+
+CR-1 asked for an ECO that holds the ratio of a column whose corrected
+high-gain code is at the curve's saturation (yh = 16,383). It was reviewed
+against the requirements and the released specification, RTL, model and run
+records, and withdrawn. The function is unchanged. The overlap is bounded by a
+programming rule instead, and the plan adds ECO 1, which gives the block
+hold margin at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1-R1
+     - With bp 1,000/2,000/3,000, bases 0/1,000/2,000/3,300, ``t_lo`` 2,600
+       and k 12, h = 4,095 and ``off_h`` 100 give yh = 4,295, inside the
+       overlap and far below 16,383. CR-1 misses this clip at the ADC's full
+       scale, and the ratio is still stepped down on every bright row.
+     - serious
+     - CR-1 withdrawn. Programming rule: ``t_lo`` + 2^k at most the lowest yh
+       of a full-scale code over all columns.
+     - the rule with this case in doc/interface.rst (Registers) and
+       doc/integration.rst (Programming the overlap); run ``overlap-case``
+       (python3 model/overlap_case.py): yh 4,295, overlap 2,600 to 6,695
+   * - CR1-R2
+     - ``t_lo`` 12,288, k 13, yh clipped at 16,383: lo 100,000 gives a pixel
+       of 58,181 and lo 200,000 gives 108,169. The weight stays at 4,095, so
+       the output slope above the clip is about 0.5 whatever the ratio does.
+     - serious
+     - As CR1-R1: every clipped code must lie above the overlap, where the
+       pixel is lo.
+     - the same rule and notes; run ``overlap-case``: pixels 58,181 and
+       108,169, slope 0.49988
+   * - CR1-R3
+     - ``adapt_en`` 1, ``t_lo`` 15,360, k 11, yh 16,383, lo 12,000. The
+       requirement and the model step the ratio up, and CR-1 held it. A
+       clipped yh is a lower bound, so lo below yh shows that the ratio is low.
+     - serious
+     - CR-1 withdrawn, and the requirement stands as written.
+     - none needed: the function is unchanged
+   * - CR1-R4
+     - The post-route ECO's detailed route had never finished on this design
+       (``eco-slew``: 1,428 and 1,387 markers, DRT-1231, 2,653 after the
+       restart; ``eco-dev1`` to ``eco-dev3`` stopped in their first
+       iteration), and the router reworked untouched wires across the die. No
+       ECO therefore had a shown path to a pass.
+     - serious
+     - ECO 1 must first make the ECO route converge, with its cause found,
+       before any other ECO.
+     - ECO 1 release run: router 0 markers, frozen check passing, route time
+       recorded. Its result is recorded in runs/release-1.2.rst and
+       runs/eco1.rst.

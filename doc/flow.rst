@@ -89,8 +89,48 @@ Stages
 ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
 ``make route`` and ``make finish`` stop after the stage named. ``make flow-ci``
 runs through placement, its report and the floorplan check. ``make signoff``
-brings every stage up to date, runs ``signoff run signoff/hdr_stitch.toml`` and
-then the project's own checks.
+brings every stage up to date, runs ``signoff run signoff/hdr_stitch.toml``,
+then ECO 1 and ``signoff run signoff/hdr_stitch_eco1.toml``, and then the
+project's own checks on the ECO database.
+
+ECO 1 is a set of stages of its own on the finished database of release 1.1,
+in the build variant ``eco1`` (``eco/eco1.mk``). The release scripts above are
+not changed by it, so ``make`` still builds the release 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - does
+   * - extraction
+     - ``scripts/extract_parasitics.tcl``
+     - ``7_0_start.spef``
+     - parasitics of the release database, in a session of its own
+   * - hold
+     - ``eco/hold.tcl``
+     - ``7_1_hold.odb``, ``7_2_grt.odb``
+     - hold repair at FF with an 8 ps margin and a 6 ps setup margin; new
+       cells placed in free sites with every start cell locked; incremental
+       global route of the nets whose pins changed
+   * - route
+     - ``eco/route.tcl``
+     - ``7_3_route.odb``
+     - detailed route of the changed nets, with every other wire held as
+       special wiring and attached again afterwards; up to five attempts,
+       each releasing the held nets at the markers that the last one left
+   * - finish
+     - ``eco/finish.tcl``, ORFS ``do-gds``
+     - ``6_final.odb``, ``6_final.gds``
+     - filler, DEF, netlist and GDS
+   * - report
+     - ``eco/report.tcl``
+     - ``6_final.spef``, ``eco1_timing.txt``
+     - extraction, then setup and hold in both modes at SS, TT and FF, one
+       session each
+
+runs/eco1.rst gives the reasons for the route stage's form.
 
 A stage is run again when the content of its scripts, of the settings up to its
 section of ``flow/config.mk`` or of the constraints changes, not when a file's
@@ -202,6 +242,159 @@ clock gates. Without it, the gates behind that net arrived about 45 ps late
 (``trial4a`` against ``trial6`` in runs/).
 
 ``hclk`` has its own small tree in the west band.
+
+Clock buffers without loads
+---------------------------
+
+The far-register step in ``flow/cts.tcl`` moves register clock pins from one
+leaf net to another and never removes a driver. When every register of a leaf
+net lies beyond ``CLOCK_LEAF_REACH`` and each one has a nearer leaf driver in
+its branch, the net is left with its driver alone. That buffer stays in the
+tree, loads its parent net with its input pin and switches with the clock. The
+six ``BUFx16f`` among them are inner levels of their trees whose nets drove
+registers directly, five in the lane 0 ``even_word_clk`` and ``odd_word_clk``
+trees and one behind the lane 2 stitch gate.
+
+In run ``release-1.1`` the step moved 258 of the 413 far registers, and 112 of
+those moves emptied 20 leaf nets. The same 20 buffers are without loads in
+``4_2_cts.odb`` and in every later database up to ``6_final.odb``, so the scan
+restitch, the repair stages, global routing and the ECO neither strand nor
+remove any. To find the step, the first part of ``flow/cts.tcl`` was run again
+on ``4_1_trunk.odb`` of that run, with the nets listed after each step and no
+database written. It reproduced the 413 and 258 registers and the same 20
+buffers, which still had their loads after the tree builder and the root-buffer
+bypass and had none after the far-register step.
+
+Each buffer drives only its own net (``clkbuf_4_5__f_X`` drives
+``clknet_4_5__leaf_X`` and ``clkbuf_4_0_0_X`` drives ``clknet_4_0_0_X``), and
+that net has no other pin. A net with one pin is not routed, so these are 20 of
+the 21 drivers that every SPEF read of the database reports as unannotated. The
+21st is the input port ``htrans[0]``, which the RTL does not use.
+
+.. list-table:: Buffers without loads, run ``release-1.1``
+   :header-rows: 1
+
+   * - buffer
+     - cell (SLVT)
+     - registers moved away
+     - their distance from it (um)
+     - power at SS (uW)
+   * - ``clkbuf_4_5__f_g_lane[0].u_lane.u_segment.stage_clk``
+     - BUFx12f
+     - 5
+     - 34 to 48
+     - 7.6
+   * - ``clkbuf_4_0_0_g_lane[0].u_lane.u_sequencer.even_word_clk``
+     - BUFx16f
+     - 6
+     - 29 to 36
+     - 4.0
+   * - ``clkbuf_4_1_0_g_lane[0].u_lane.u_sequencer.even_word_clk``
+     - BUFx16f
+     - 7
+     - 28 to 34
+     - 4.0
+   * - ``clkbuf_4_3_0_g_lane[0].u_lane.u_sequencer.even_word_clk``
+     - BUFx16f
+     - 4
+     - 26 to 30
+     - 4.0
+   * - ``clkbuf_4_0_0_g_lane[0].u_lane.u_sequencer.odd_word_clk``
+     - BUFx16f
+     - 6
+     - 28 to 35
+     - 4.0
+   * - ``clkbuf_4_1_0_g_lane[0].u_lane.u_sequencer.odd_word_clk``
+     - BUFx16f
+     - 7
+     - 27 to 34
+     - 4.0
+   * - ``clkbuf_4_13__f_g_lane[0].u_lane.u_setup.stage_clk``
+     - BUFx12f
+     - 8
+     - 26 to 31
+     - 8.0
+   * - ``clkbuf_4_11__f_g_lane[1].u_lane.u_curve.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 8
+     - 33 to 43
+     - 8.1
+   * - ``clkbuf_4_9__f_g_lane[1].u_lane.u_segment.stage_clk``
+     - BUFx12f
+     - 3
+     - 43 to 44
+     - 8.2
+   * - ``clkbuf_4_9__f_g_lane[2].u_lane.u_curve.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 4
+     - 49 to 55
+     - 7.9
+   * - ``clkbuf_4_8_0_g_lane[2].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx16f
+     - 6
+     - 54 to 55
+     - 11.4
+   * - ``clkbuf_4_9__f_g_lane[3].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 6
+     - 45 to 48
+     - 7.9
+   * - ``clkbuf_4_8__f_g_lane[4].u_lane.parameter_clk``
+     - BUFx12f
+     - 4
+     - 26 to 29
+     - 0.6
+   * - ``clkbuf_4_9__f_g_lane[4].u_lane.parameter_clk``
+     - BUFx12f
+     - 4
+     - 27 to 31
+     - 0.6
+   * - ``clkbuf_4_12__f_g_lane[4].u_lane.parameter_clk``
+     - BUFx12f
+     - 6
+     - 27 to 29
+     - 0.6
+   * - ``clkbuf_4_8__f_g_lane[4].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 5
+     - 62 to 66
+     - 7.9
+   * - ``clkbuf_4_13__f_g_lane[5].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 6
+     - 41 to 48
+     - 7.9
+   * - ``clkbuf_4_12__f_g_lane[6].u_lane.u_curve.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 6
+     - 47 to 52
+     - 8.1
+   * - ``clkbuf_4_12__f_g_lane[6].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 6
+     - 48 to 56
+     - 8.1
+   * - ``clkbuf_4_13__f_g_lane[7].u_lane.u_stitch.g_gate[0].u_gate.gated_clk``
+     - BUFx12f
+     - 5
+     - 48 to 49
+     - 8.0
+
+The 20 cells take 5.6 um2. Power is from the sign-off's own analysis of run
+``release-1.1`` at SS with the simulated activity. The buffers take 121 uW in
+all, 113.6 uW internal and 7.5 uW leakage, which is 0.5% of the 24.4 mW of
+clock power. They have no switching power of their own because their output
+nets carry no wire. The three ``parameter_clk`` buffers of lane 4 only leak,
+because that clock gate stays closed in the simulated activity. Their input
+pins (2.34 fF each) add switching power on the parent nets, which is counted
+under the parent drivers and was not separated.
+
+The fix for the next full run is not yet applied. After the far-register step,
+``flow/cts.tcl`` should remove every tree buffer whose output net has no load,
+and then its parent if that one is left without loads, the way
+``flow/scan_restitch.tcl`` removes the old scan buffers. The removal must come
+before the branch balance, so that the pads are counted on the final tree. The
+released database keeps the 20 buffers.
 
 Scan chains
 -----------
@@ -418,13 +611,15 @@ resources with no overflow, and detailed routing reached 0 markers after 5
 iterations in 1 h 11 min (peak 31.7 GB), where the first pass had needed 27
 iterations with its wide clock rule. Its final report from
 ``flow/report_timing.tcl`` gave setup +4.3 ps at SS and hold +27.1 ps (SS) and
-+11.9 ps (FF) on one extraction for both corners, 85,396 cells and 57.3%
-utilization. The figures of the first pass follow.
++11.9 ps (FF), 85,396 cells and 57.3% utilization. Those timing figures rest on
+the placement estimate, not on the extraction: the script extracted the wires
+but did not read the result back into the timer until release 1.2. The figures of the first pass follow.
 
 ``make signoff`` from a clean checkout of commit a5f303e (run
 ``signoff-pass``) took 2 h 33 min with 8 threads, of which detailed routing
 took 1 h 49 min over 27 iterations. Its figures from ``flow/report_timing.tcl``
-with OpenRCX parasitics (``timing_6_final.txt``):
+(``timing_6_final.txt``), whose timing was on the placement estimate for the
+reason above:
 
 .. list-table::
    :header-rows: 1

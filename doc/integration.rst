@@ -264,6 +264,31 @@ after the ISP asserts it and no beat is accepted on edge n + 1. The handshakes
 are given in full in the hdr_stitch interface specification, sections Column
 bus and Pixel bus.
 
+Programming the overlap
+-----------------------
+
+The block does not check the overlap against the curve, so the firmware that
+loads the tables and parameters must keep this rule: ``T_LO + 2^OVL_K`` must
+not exceed the lowest ``yh`` that a full-scale high-gain code (``h`` = 4,095)
+gives over all columns. The rule also keeps the end of the overlap at or below
+16,383. Every clipped high-gain code then lies above the overlap, where the
+pixel is ``lo`` and no ratio adapts. A clipped ``yh`` inside the overlap would
+hold the blend weight still, and the pixel would lose its linearity whatever
+the ratio did. The bound follows from the applied curve and from each column's
+``off_h`` and trims, and must be worked out again when any of them changes.
+
+The clip that matters in practice is the ADC's full scale, which on a curve
+of near-unity slope gives a ``yh`` far below 16,383. With breakpoints 1,000, 2,000 and 3,000,
+bases 0, 1,000, 2,000 and 3,300 and ``T_LO`` 2,600, a column with ``off_h``
+100 and unity trims gives ``yh`` = 4,295 at full scale. ``OVL_K`` 12 puts that
+inside the overlap, and the ratio is then stepped down on every row that
+clips. At this ``T_LO`` the rule allows ``OVL_K`` up to 10. Where ``yh``
+clips at 16,383 inside the overlap (``T_LO`` 12,288, ``OVL_K`` 13),
+``lo`` = 100,000 gives a pixel of 58,181 and ``lo`` = 200,000 gives 108,169,
+a slope of about 0.5. Both cases are set out in the hdr_stitch interface
+specification, section Registers, and their figures come from the reference
+model (run ``overlap-case``: python3 model/overlap_case.py).
+
 Resets
 ------
 
@@ -331,12 +356,17 @@ Power at SS over the workload run is 82.9 mW, of which the clock takes
 Views
 -----
 
-``make views`` builds the views from the final database into
-``build/views/``. ``VIEWS_ODB`` names another database and ``VIEWS_OUT``
-another folder. The build from the database of run ``signoff-pass`` took
-3 min 34 s to 4 min 8 s with ``make -j2``, and never holds more than two
-OpenROAD sessions. ``make views-update`` copies the abstract and both models
-into ``views/``, where the sign-off compares them with each new build.
+The hand-off views are those of the ECO 1 database. ``make eco1-views``
+builds them into ``build/views/eco1/``, and ``make eco1-views-update`` copies
+the abstract and both models into ``views/``, where the sign-off of ECO 1
+compares them with each new build. ``make views`` builds the views of the
+release 1.1 database into ``build/views/``, and ``make views-update`` keeps
+its abstract and models in ``views/release-1.1/`` for the sign-off of release
+1.1. ``VIEWS_ODB`` names another database and ``VIEWS_OUT`` another folder.
+The build from the database of run ``signoff-pass`` took 3 min 34 s to 4 min
+8 s with ``make -j2``, and never holds more than two OpenROAD sessions. ECO 1
+leaves pins and outline as they were, and its abstract is identical to release
+1.1's (trial ``eco1-trial``).
 
 .. list-table::
    :header-rows: 1

@@ -266,6 +266,53 @@ that was last applied ("Global parameters and apply" in the specification).
   address edge and an ERROR response needs ``hreadyout`` low in its first
   cycle.
 
+``T_LO`` and ``OVL_K`` must be programmed so that the overlap ends below every
+clipped high-gain code. ``T_LO + 2^OVL_K`` must not exceed the lowest ``yh``
+that a full-scale high-gain code (``h`` = 4,095) gives over all columns, with
+the applied curve and each column's ``off_h`` and trims. Because ``yh``
+saturates at 16,383, this also keeps the end of the overlap at or below 16,383.
+Every clipped high-gain code then lies above the overlap, where the pixel is
+``lo`` and no ratio adapts. Inside the overlap a clipped ``yh`` would hold the
+blend weight still, and the pixel would lose its linearity whatever the ratio
+did. The block does not check the rule, so firmware must keep it and work out
+the bound again whenever the curve or a column's entry changes. The function
+itself is defined for every setting, and the ranges from which the testbench
+draws its random parameter sets (``T_LO`` 800 to 2,600, ``OVL_K`` 8 to 12)
+include settings that break the rule.
+
+The two cases below were worked through the reference model by run
+``overlap-case`` (python3 model/overlap_case.py), which prints each figure as a
+``FIGURE`` line and exits non-zero when one differs from the value given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - case
+     - setting
+     - result
+   * - clip at the ADC's full scale
+     - bp 1,000, 2,000 and 3,000, bases 0, 1,000, 2,000 and 3,300,
+       ``T_LO`` 2,600, ``OVL_K`` 12. Column with ``off_h`` and ``off_l`` 100,
+       trims 0, ratio 16,000, step 4.
+     - ``h`` = 4,095 gives ``yh`` = 4,295, inside the overlap (2,600 to
+       6,695) and far below 16,383. With ``g`` = 400, ``lo`` is 4,688, so the
+       ratio is stepped down on every row that clips (to 15,996 in the
+       first). At this ``T_LO`` the rule allows ``OVL_K`` up to 10.
+   * - clip at the curve's saturation
+     - bp 1,000, 2,000 and 3,000, bases 12,300, 13,300, 14,300 and 15,300,
+       ``T_LO`` 12,288, ``OVL_K`` 13. Column with offsets 0, trims 0,
+       ``g`` = 500.
+     - ``h`` = 4,095 gives ``yh`` = 16,383 (clipped), so the weight stays at
+       4,095. Ratio 8,000 gives ``lo`` = 100,000 and a pixel of 58,181, and
+       ratio 16,000 gives ``lo`` = 200,000 and a pixel of 108,169. The pixel
+       follows ``lo`` with a slope of 0.49988 instead of 1.
+
+In the second case the curve is raised by 12,300. The steepest trim gives a
+slope just under 2, so a curve must be raised well above its input codes to
+clip at ``h`` = 4,095. The blend sees only ``lo``, so the slope is the same
+whether ``lo`` moves with the ratio, as here, or with the scene.
+
 Coefficient tables
 ~~~~~~~~~~~~~~~~~~
 

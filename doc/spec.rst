@@ -554,3 +554,27 @@ Release 1.1 is commit e1ff75a, built and judged from a clean checkout in run
 with nothing pending, and every own check passes, so the design is signed
 off. It differs from release 1.0 in the flow's slew repair on the global
 routes (runs/closure.rst, Slew); the RTL is unchanged.
+
+ECO 1: hold margin at the fast corner
+-------------------------------------
+
+A flat top level on this kit reads hold inside a block 4 to 6 ps worse than
+the block alone, and release 1.1 meets hold at FF by +1.2 ps. ECO 1 gives the
+block at least +5 ps of hold slack at FF in both modes, as a timing ECO on the
+routed database of release 1.1. It adds hold buffers on the capture side of
+the short paths, in free sites of their own lane's area, moves and removes no
+cell of the start, and keeps the clock tree, the pins, their order and the
+outline, so insertion delay and port-register skew stay as they were. Setup
+must stay met at every corner, and no path may lose setup slack below the
+release's worst. The function is unchanged: the RTL, the release 1.1
+constraints and its flow scripts stay as they are, and ``make`` rebuilds the
+release database from them before the ECO runs on it.
+
+The ECO has its own sign-off configuration, ``signoff/hdr_stitch_eco1.toml``.
+It includes the locked limits and the release configuration's modes, macro,
+crossings, allowances and inserted scan, and adds a ``[frozen]`` table
+against the release 1.1 database (logic, placement, clock tree, pins, pin
+order and outline; the filler of the start may give way) and its goals:
+hold slack at FF of at least 5 ps in ``func`` and ``shift``, setup slack of
+at least 0 at every corner, and no start cell moved. The flow is described
+in doc/flow.rst and the trial on the release database in runs/eco1.rst.

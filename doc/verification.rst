@@ -268,20 +268,79 @@ With these runs, ``signoff run signoff/hdr_stitch.toml --only coverage,mutants``
 (run ``func`` in runs/) reports 98.7% of the RTL's lines and 97.8% of its branches reached, and 30 of
 30 drawn mutants and 18 of 20 control mutants caught. An earlier draw also
 left a survivor that holds the ``haddr[14]`` bit at 0 in the lane limit
-compare, which cannot move a lane number across 8, so it changes nothing. The
-two control survivors changed no port in any run, and their equivalence
-proofs did not finish. Both are left as survivors,
-because no stimulus at the ports can reach them:
+compare, which cannot move a lane number across 8, so it changes nothing.
+The sign-off configuration sets no mutant keys (no kept module and no extra
+bench), so the draw is the default one and the twelve runs above are its only
+stimulus. The two control survivors are left as they are, because no stimulus
+at the ports can reach them, and their equivalence proofs did not finish.
 
-- A lost reset of the sequencer read tag in one lane. In reset the ready copy is
-  0, so no sequencer read is issued and the tag is 0 from the second edge of
-  the reset on. At most it loads a word register during the reset, and every
-  word register is loaded again by a read before a column uses it.
-- The AHB request-lane register loading in every cycle instead of only when a
-  table request is issued. While a table access waits for the core, the slave
-  holds ``hreadyout`` low, the bus holds ``hready`` low and no new address
-  phase is taken, so the register keeps its value until the core has captured
-  it.
+- A lost reset of the sequencer read tag (``read_tag`` in lane 7). In reset
+  the ready copy is 0, so no sequencer read is issued and the tag is 0 from
+  the second edge of the reset on. The tag feeds only the word capture flag,
+  which keeps its own reset, so the mutant cannot act through a reset of two
+  cycles or more. Every reset in the testbench lasts at least 16 cycles.
+- The AHB request-lane register (``request_lane``) loading in every cycle
+  instead of only when a table request is issued. It then follows the lane
+  field of the last address phase. While a table access waits for the core,
+  the slave holds ``hreadyout`` low, the bus holds ``hready`` low and no new
+  address phase is taken, so the register keeps its value until the core has
+  captured it.
+
+The runs below are those whose stimulus exercises the two survivors. Every
+lane takes a beat in every accepted cycle, so lane 7 sees the same sequencer
+reads as the others. With either mutant in place every run passed, and none
+of them changed a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - survivor
+     - run
+     - stimulus
+   * - read tag
+     - ``+test=reset_core +seed=6``
+     - Three core resets mid-row with random stalls and gaps, two after 2 to
+       20 cycles of a stall, 24 resets at successive cycle offsets (0 to 23)
+       from a point in a full-rate row, so that they fall both on and between
+       sequencer reads, and one reset with the next row's beats waiting on
+       the column bus as it ends.
+   * - read tag
+     - ``+test=reset_both +seed=8``
+     - Six core resets of 16 to 24 cycles, each with a fabric reset, at random
+       offsets into a row with stalls and gaps at random rates.
+   * - request lane
+     - all twelve runs
+     - A full table load in every lane and word (four parts each, posted back
+       to back) and a read-back of every lane at the end.
+   * - request lane
+     - ``+test=stalls +seed=1``, ``+test=bubbles +seed=2``
+     - Table reads of random lanes throughout three rows, during stalls in
+       the first run and in readout gaps in the second.
+   * - request lane
+     - ``+test=table +seed=3``
+     - The load and read-back with ``pix_ready`` held low, refused transfers
+       to lanes 8 to 15, staging from three other lanes before a commit, 300
+       random transfers back to back with IDLE and BUSY transfers between
+       some of them, then reads during two rows with stalls and gaps and a
+       commit refused mid-row.
+   * - request lane
+     - ``+test=commit +seed=5``, ``+test=adapt_busy``
+     - A commit swept over the cycles around a row's first beat, in a new
+       lane each time. A mid-frame read and commit that wait 512 core cycles
+       for their ERROR, then mid-frame reads of every lane with nothing
+       adapting.
+   * - request lane
+     - ``+test=reset_core +seed=6``, ``+test=reset_fabric +seed=7``
+     - A reset of the run's own domain in each cycle of a table read and of a
+       commit, the lane moving on with the cycle, each followed by reads of
+       that lane. The fabric run also starts table reads and writes in lanes
+       0 to 7 on the first edge after ``hresetn`` rises.
+   * - request lane
+     - ``+test=reset_both +seed=8``, ``+test=reset_replay +seed=9``
+     - Both resets with a table read, commit, APPLY or parameter write (drawn
+       at random) in flight. An odd number of table requests ending in a
+       commit, then a row and one reset alone.
 
 Not covered
 -----------

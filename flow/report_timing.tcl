@@ -16,8 +16,14 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
+    # The extraction is read back through a SPEF, into each corner on its own. The timer does not
+    # see extract_parasitics, so the figures had stayed on the placement estimate of corners.tcl.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+    }
   }
 }
 

@@ -1,6 +1,10 @@
 Post-route ECO
 ==============
 
+The cause of the non-converging route below was found for ECO 1, and its
+route stage holds every untouched wire as special wiring (runs/eco1.rst, The
+ECO route). This record keeps the runs that came before.
+
 ``flow/eco.tcl`` repairs hold on the routed database and routes the edited
 nets again. ``flow/eco.mk`` makes it a stage of its own, ``5_3_eco.odb``
 after ``5_2_route.odb``, with a content stamp like the other stages.

@@ -184,6 +184,49 @@ Each own check passed on the release database: ``check-floorplan``,
 shift simulation) and ``check-own-selftest``, in which every check rejected
 its damaged input.
 
+Worst paths
+-----------
+
+Read from the sign-off's timing reports of this run (``timing/<mode>/<corner>``
+in its output folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - start, end
+     - slack
+     - what limits it
+   * - ``func``, setup at SS
+     - ``g_lane[1].u_lane.u_offset.xl[0]`` to
+       ``g_lane[1].u_lane.u_segment.base[21]``
+     - +5.5 ps
+     - data path depth: 793 ps from clock to ``D`` (74 ps clock-to-output, a
+       chain of about 16 majority and AND-OR cells, then buffers to fanouts of
+       12 and 40) in the 889 ps period, and 36.5 ps of skew after 16.9 ps of
+       reconvergence credit (launch 322.7 ps behind the ``u_offset`` gate,
+       capture 269.3 ps behind the ``u_segment`` gate)
+   * - ``func``, hold at FF
+     - ``g_lane[1].u_lane.base0_copy[12]`` to
+       ``g_lane[1].u_lane.u_segment.base[12]``
+     - +1.2 ps
+     - skew against a 39 ps data path (clock-to-output and one ``AOI21``):
+       launch at 187.2 ps on the lane 1 ``parameter_clk`` gate branch, capture
+       at 219.7 ps on the ``u_segment`` gate branch, which meet only at the
+       channel 0/1 tap, so 8 ps of reconvergence is credited
+   * - ``shift``, setup at SS
+     - ``hresetn`` to ``u_ahb_slave.step[3]``
+     - +293.4 ps
+     - the 889 ps bound on the reset ports (``set_max_delay`` with
+       ``-ignore_clock_latency`` in the common constraints) against 574 ps of
+       reset logic with fanout buffers; clocked paths have about 5.5 ns to
+       spare at the 10 ns shift period
+   * - ``shift``, hold at FF
+     - the ``func`` path above
+     - +1.2 ps
+     - the same skew; ``scan_en`` at 1 leaves the ``D`` hold check of the
+       scan flop in place
+
 Margins that integration should know
 ------------------------------------
 

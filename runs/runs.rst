@@ -309,3 +309,35 @@ stage that gives the figure.
      - 0 (deck), 0 (router)
      - 13,091
      - release-1.1.rst (SIGNOFF PASS)
+   * - ``drc-release``
+     - 36f8808, ``drt::check_drc`` on the routed database of ``release-1.1``
+     - router rule check only
+     - -
+     - -
+     - -
+     - -
+     - 705 router markers (the DRC deck finds none)
+     - -
+     - eco1.rst (The ECO route)
+   * - ``eco1-trial``
+     - working tree before the release 1.2 commit, ECO 1 stages on a copy of
+       ``release-1.1``'s ``6_final.odb``
+     - ECO 1 to GDS, views, own checks, ``signoff run`` of the ECO
+       configuration
+     - +5.5
+     - 0
+     - +5.8 (FF)
+     - -
+     - 0 (router, 3 attempts)
+     - see eco1.rst
+     - eco1.rst (Trial)
+   * - ``eco1-trial10``
+     - as ``eco1-trial``, hold margin 10 ps
+     - first ECO route attempt (stopped)
+     - +5.5 (hold step's estimate)
+     - 0
+     - +10.0 (FF, hold step's estimate)
+     - -
+     - 16 (router, attempt 1)
+     - -
+     - eco1.rst (Trial)

@@ -68,15 +68,15 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so only htrans[1] is decoded"
 
-# hand-off views, built by make views from the final database
+# views of release 1.1, built by make views from its database; the hand-off views in views/ are ECO 1's
 [[rebuilt]]
-committed = "views/hdr_stitch.lef"
+committed = "views/release-1.1/hdr_stitch.lef"
 built = "build/views/hdr_stitch.lef"
 
 [[rebuilt]]
-committed = "views/hdr_stitch_ss.lib"
+committed = "views/release-1.1/hdr_stitch_ss.lib"
 built = "build/views/hdr_stitch_ss.lib"
 
 [[rebuilt]]
-committed = "views/hdr_stitch_ff.lib"
+committed = "views/release-1.1/hdr_stitch_ff.lib"
 built = "build/views/hdr_stitch_ff.lib"

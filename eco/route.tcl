@@ -1,0 +1,164 @@
+read_db $::env(RESULTS_DIR)/7_2_grt.odb
+source $::env(PLATFORM_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set block [ord::get_db_block]
+
+# held nets released by an earlier attempt, routed again with the new ones
+set release_file $::env(RESULTS_DIR)/7_3_release.txt
+set released {}
+if { [file exists $release_file] } {
+  foreach name [split [string trim [exec cat $release_file]] "\n"] {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    dict set released $name [$net getSigType]
+  }
+}
+
+# nets to route: those that lost their wires at the hold step, and the released ones
+set routed_here {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+    lappend routed_here $net
+  }
+}
+puts "nets to route: [llength $routed_here]"
+set list [open $::env(REPORTS_DIR)/eco1_routed_nets.txt w]
+puts $list [join [lsort [lmap net $routed_here { $net getName }]] "\n"]
+close $list
+
+# The access points that the full route stored are dropped, and the router computes them
+# afresh. With them in place it crashed in its final write (updateDbAccessPoints) once the held
+# nets were special.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
+
+# hold every other wire as special wiring
+# The routed database read back into the router holds about 700 markers of the router's own
+# rules (end-of-line keep-out and spacing at wire ends on M2 and M3) that the full route did not
+# have in memory and that the DRC deck does not find. Every repair pass rips up the nets at
+# those markers across the die, so an ECO route never converged. Special wiring is fixed to the
+# router: it is neither checked against itself nor ripped up, and the new wires are still
+# checked against it. Each held wire is detached from its net while the route runs and attached again afterwards, so
+# the held nets keep their wires exactly. Their global routes are put aside meanwhile, because
+# the router rejects guides on special nets (DRT-0218).
+set held {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" } {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr { [$shape xMin] - [$box xMin] }] \
+          [expr { [$shape yMin] - [$box yMin] }] COREWIRE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] COREWIRE
+      }
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  dict set held [$net getName] [list $net $wire $swire $guides]
+}
+puts "nets held: [dict size $held]"
+
+# A held wire can cross a pin of a new cell where the router must reach it. The held nets at
+# the markers that a route leaves are then written to the release list, and the stage starts
+# again from its input with them released. Released in the same session, their global routes
+# no longer reached their pins (DRT-0218).
+detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ECO1_ROUTE_ITERATIONS) -verbose 1
+set markers [drt::detailed_route_num_drvs]
+if { $markers > 0 } {
+  set text [exec cat $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+  # clock nets are released only where no other held net is at a marker, to keep the tree's wires
+  set names {}
+  set clock_names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if { ![dict exists $held $candidate] || $candidate in [concat $names $clock_names] } {
+        continue
+      }
+      if { [[lindex [dict get $held $candidate] 0] getSigType] eq "CLOCK" } {
+        lappend clock_names $candidate
+      } else {
+        lappend names $candidate
+      }
+    }
+  }
+  if { [llength $names] == 0 } {
+    set names $clock_names
+  }
+  if { [llength $names] > 0 } {
+    set list [open $release_file a]
+    puts $list [join $names "\n"]
+    close $list
+    exec touch $::env(RESULTS_DIR)/7_3_route.again
+    error "ECO route: $markers markers; [llength $names] held nets at them released for the next attempt"
+  }
+}
+
+# held wires back on their nets
+set replaced 0
+dict for {name entry} $held {
+  lassign $entry net wire swire guides
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr replaced
+  }
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested on_term jumper
+    set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $copy setIsConnectedToTerm $on_term
+    $copy setIsJumper $jumper
+  }
+}
+
+set unrouted 0
+foreach net $routed_here {
+  if { [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+set report [open $::env(REPORTS_DIR)/eco1_route.txt w]
+set clock_nets [llength [lsearch -all [dict values $released] CLOCK]]
+puts $report "nets routed [llength $routed_here] ([dict size $released] of them released, $clock_nets clock nets), left without wires $unrouted, held [dict size $held]"
+puts $report "released: [dict keys $released]"
+puts $report "router markers $markers"
+puts $report "held nets that the router gave wires of their own, taken off again: $replaced"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/eco1_route.txt]
+write_db $::env(RESULTS_DIR)/7_3_route.odb
+if { $markers > 0 || $unrouted > 0 } {
+  error "ECO route: $markers markers, $unrouted nets without wires"
+}
