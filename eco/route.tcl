@@ -48,9 +48,31 @@ foreach access_point [$block getAccessPoints] {
 # have in memory and that the DRC deck does not find. Every repair pass rips up the nets at
 # those markers across the die, so an ECO route never converged. Special wiring is fixed to the
 # router: it is neither checked against itself nor ripped up, and the new wires are still
-# checked against it. Each held wire is detached from its net while the route runs and attached again afterwards, so
-# the held nets keep their wires exactly. Their global routes are put aside meanwhile, because
-# the router rejects guides on special nets (DRT-0218).
+# checked against it. Each held wire is detached from its net while the route runs and attached
+# again afterwards, so the held nets keep their wires exactly. Their global routes are put aside
+# meanwhile, because the router rejects guides on special nets (DRT-0218).
+#
+# The path iterator leaves out the router's patches (RECT beside a point), and the decoder gives
+# them to Tcl without their size, so they are read from a DEF of the held wires. Without them a
+# new wire came out at corner spacing to a patch of a held net.
+write_def $::env(RESULTS_DIR)/7_3_held.def
+if { ![regexp {UNITS DISTANCE MICRONS (\d+)} [exec head -20 $::env(RESULTS_DIR)/7_3_held.def] -> units] || \
+     $units != [$block getDbUnitsPerMicron] } {
+  error "7_3_held.def is not in database units"
+}
+set patches {}
+set patch_count 0
+foreach line [split [exec awk {/^NETS /{nets=1} /^END NETS/{nets=0} nets && /^    - /{net=$2} nets && / RECT /{print net, $0}} \
+    $::env(RESULTS_DIR)/7_3_held.def] "\n"] {
+  if { ![regexp {^(\S+) .*(M\d+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> \
+      name layer x y x0 y0 x1 y1] } {
+    error "unparsed patch in 7_3_held.def: $line"
+  }
+  dict lappend patches $name [list $layer [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
+  incr patch_count
+}
+file delete $::env(RESULTS_DIR)/7_3_held.def
+
 set held {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -67,6 +89,9 @@ foreach net [$block getNets] {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if { [$shape isVia] } {
         set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
         set box [$via getBBox]
         odb::dbSBox_create $swire $via [expr { [$shape xMin] - [$box xMin] }] \
           [expr { [$shape yMin] - [$box yMin] }] COREWIRE
@@ -74,6 +99,13 @@ foreach net [$block getNets] {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
           [$shape xMax] [$shape yMax] COREWIRE
       }
+    }
+  }
+
+  if { [dict exists $patches [$net getName]] } {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
     }
   }
   set guides {}
@@ -87,7 +119,7 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held [$net getName] [list $net $wire $swire $guides]
 }
-puts "nets held: [dict size $held]"
+puts "nets held: [dict size $held], with $patch_count patches"
 
 # A held wire can cross a pin of a new cell where the router must reach it. The held nets at
 # the markers that a route leaves are then written to the release list, and the stage starts

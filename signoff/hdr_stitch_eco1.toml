@@ -11,8 +11,7 @@ gds = "build/flow/results/asap7/hdr_stitch/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/hdr_stitch/base/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "hold buffers only, in free sites; the filler cells of the start give way to them and the gaps are filled again"
+reason = "hold buffers only, in free sites, with every cell of the start in place"
 
 # hold margin at FF for a flat top level, which reads hold inside a block 4 to 6 ps worse
 [[goal]]
