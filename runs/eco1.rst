@@ -124,6 +124,15 @@ router crashed in its final write (a segmentation fault in
 ``updateDbAccessPoints``) while the access points of the full route were still
 stored in the database, so these are dropped first and computed afresh.
 
+The router's patches (short ``RECT`` pieces that it adds beside a via for
+minimum area) are not shapes to the database's path iterator, so they are read
+from a DEF of the held wires and added as special boxes too: 135,016 of them on
+the release database. The first sign-off of the trial ran without them and
+failed ``routing`` on one corner-spacing marker on M2, between
+``g_lane[6].u_lane.u_setup.lo_less_yh[5]`` (held) and ``lo_less_yh[6]``
+(rerouted) at (231.278, 17.991) um, where the held net has a patch that the
+router had not been shown.
+
 A held wire can still cross the pin of a new buffer, and the router cannot
 then reach the pin without a short. Such markers name a held net; the stage
 writes those nets to ``7_3_release.txt`` and starts again from
@@ -155,29 +164,34 @@ buffer on them and took it out again, so 124 nets went to the router.
      - time, peak memory
    * - 1
      - 124
-     - 47, 7, 6, 6, 6
-     - 5 (signal nets over the pins of new buffers)
-     - 3 min 51 s, 12.5 GB
+     - 47, 9, 5, 5, 5
+     - 5 (signal nets over or beside the pins of new buffers)
+     - 4 min 27 s, 12.7 GB
    * - 2
      - 129
-     - 38, 3, 2, 1, 1, 1
-     - 1
-     - 3 min 57 s, 10.3 GB
-   * - 3
-     - 130
      - 38, 2, 1, 0
      - none
-     - 3 min 52 s, 10.3 GB
+     - 4 min 7 s, 10.4 GB
 
-The route took 11 min 40 s at 8 threads, against 1 h 19 min for the full
-route of release 1.1, and ended at 0 markers. It rerouted 130 nets: the 124
-above and 6 held signal nets released at markers (``net7991``,
-``g_lane[6].u_lane.u_setup.lo_less_yh[6]`` and ``[7]``, ``_047446_``,
-``_011771_``, ``_012529_``). No clock net was released; the stage releases a
-clock net only where no other held net is at a marker. The other 86,679
-nets kept their wires exactly. An earlier attempt of the trial with the nets
-of escaped names left out of the release had cleared the same layout in three
-attempts as well.
+The route took 8 min 33 s at 8 threads, against 1 h 19 min for the full
+route of release 1.1, and ended at 0 markers. It rerouted 129 nets: the 124
+above and 5 held signal nets released at markers (``net7991``,
+``g_lane[6].u_lane.u_setup.lo_less_yh[6]`` and ``[7]``, ``_012230_``,
+``_012529_``). No clock net was released; the stage releases a clock net only
+where no other held net is at a marker. The other 86,680 nets kept their wires
+exactly. This is the last of several runs of the trial, which found the
+faults described above one at a time: the crash in the router's final write,
+the guides of released nets, nets of escaped names missing from the release
+list, and the patches. The earlier runs needed three attempts.
+
+The sign-off checks ``frozen``, ``routing`` and ``drc`` passed on this
+trial's database (``signoff run --only routing,frozen,drc``). The full
+sign-off of the ECO configuration ran on the run before it, which lacked the
+patches: 28 checks passed, and it failed ``routing`` on the marker above and
+``frozen`` on an exception for the filler cells that matched no change (the
+filler of the start is not counted as a change, so the exception was taken
+out). Its ``signoff run --record`` gave the ECO configuration's rows of
+runs/signoff.csv, which the release run renews.
 
 After extraction of the result (``eco/report.tcl``, one mode and corner per
 session):
@@ -202,7 +216,7 @@ session):
      - +15.7 ps
    * - ``func`` FF
      - +180.7 ps
-     - +180.5 ps
+     - +180.7 ps
      - +1.2 ps
      - +5.8 ps
    * - ``shift`` SS, TT, FF
@@ -221,11 +235,13 @@ repair found 260 endpoints and added 255 buffers on 509 nets, and the first
 route attempt took 11 min 54 s and left 16 markers on held nets, two of them
 clock leaf nets. It was stopped there, and the 8 ps margin was kept.
 
-The project's own checks on the trial database: clock insertion delay at SS
+The project's own checks on the database of the run before (the same cells,
+with five routes different): clock insertion delay at SS
 349.2 ps (349.2 ps before), SRAM clock pins 238.0 ps (238.1 ps), port
 registers within 15.8 ps of their mean at SS and 11.2 ps at FF (unchanged),
-SLVT 14.46% (12,365 cells). The abstract built from the trial database is
-identical to release 1.1's.
+SLVT 14.46% (12,365 cells). The abstract built from that database is
+identical to release 1.1's, and its models are the ones committed in
+``views/``.
 
 Not checked
 -----------
