@@ -26,7 +26,9 @@ eco1_stage = $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STE
 # the checks and views of the ECO database
 ECO1_CHECK_VARS = CHECK_ODB=$(ECO1_RESULTS)/6_final.odb CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	CHECKS_OUT=$(ECO1_CHECKS) SCAN_REPORT=$(FLOW_WORK)/reports/asap7/hdr_stitch/base/scan_chains.txt
-ECO1_VIEW_VARS = VIEWS_ODB=$(ECO1_RESULTS)/6_final.odb VIEWS_OUT=$(ECO1_VIEWS) STAMPS=$(STAMPS)/eco1
+# The views' stamps are shared with release 1.1's: a stamp folder of their own would leave every
+# stage stamp of the sub-make new, and make would rebuild the release database under the ECO.
+ECO1_VIEW_VARS = VIEWS_ODB=$(ECO1_RESULTS)/6_final.odb VIEWS_OUT=$(ECO1_VIEWS)
 
 .PHONY: eco1 eco1-views eco1-views-update eco1-checks
 
