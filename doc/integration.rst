@@ -427,6 +427,15 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
+Release 1.2 (run ``release-1.2``, runs/release-1.2.rst) is ECO 1 on the
+database of release 1.1, and its views are the hand-off views. Both its sign-off configurations gave SIGNOFF PASS, with ``--release``.
+ECO 1 raised hold inside the block at FF from +1.2 to +5.8 ps in both modes,
+which covers the 4 to 6 ps that a flat top level reads worse than the block
+alone, with 0.8 ps to spare above the goal of 5 ps. Setup, the clock tree,
+the pins and the outline are unchanged, so the port budgets, the insertion
+delay (349.2 ps at SS, 0.8 ps inside 350 ps) and the port-register skew are
+those of release 1.1. The notes below on release 1.1 hold for it too.
+
 Release 1.1 (commit e1ff75a, run ``release-1.1``) is signed off: ``make
 signoff`` from a clean checkout gave SIGNOFF PASS with nothing pending, and
 every own check passed. Setup and hold are met at SS, TT and FF in both

@@ -578,3 +578,14 @@ order and outline; the filler of the start may give way) and its goals:
 hold slack at FF of at least 5 ps in ``func`` and ``shift``, setup slack of
 at least 0 at every corner, and no start cell moved. The flow is described
 in doc/flow.rst and the trial on the release database in runs/eco1.rst.
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on the routed database of release 1.1, judged in run
+``release-1.2`` (runs/release-1.2.rst) from a clean clone of commit 068892c,
+carried on at commit 1e4f895 after a fault of the Makefile. Both sign-off configurations gave SIGNOFF PASS, in ``make signoff`` and with
+``--release``, and every own check passes on the ECO database.
+Hold at FF is +5.8 ps in both modes, and setup, insertion delay and
+port-register skew are those of release 1.1. The RTL and the function are
+unchanged.

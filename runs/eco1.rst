@@ -250,3 +250,12 @@ The ECO's own timing report (``eco/report.tcl``) runs each mode at each corner
 in a session of its own with the platform Liberty, whose clock gates lose
 their ``when`` conditions in run-time copies, as the sign-off's do. The
 sign-off's timing is the figure of record.
+
+Release run
+-----------
+
+Run ``release-1.2`` (runs/release-1.2.rst) repeated the trial's last run on
+the release 1.1 database that it had rebuilt from a clean clone: the same 61
+buffers, the same route in two attempts (10 min 23 s there, with the machine
+shared), hold at FF +5.8 ps in both modes, and SIGNOFF PASS of the ECO
+configuration with ``frozen`` passing, also with ``--release``.

@@ -341,3 +341,15 @@ stage that gives the figure.
      - 16 (router, attempt 1)
      - -
      - eco1.rst (Trial)
+   * - ``release-1.2``
+     - clean clone of 068892c, empty build folder and HOME; carried on at
+       1e4f895 in the same clone after a fault of the Makefile
+     - release 1.1 to GDS and sign-off, ECO 1 to GDS, views, both sign-offs,
+       own checks, ``--release`` on both
+     - +5.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (deck), 0 (router, full route and ECO route)
+     - 13,095
+     - release-1.2.rst (SIGNOFF PASS on both configurations)
