@@ -272,3 +272,7 @@ Not checked
   were not recorded again.
 - The ECO's own timing report reads the sign-off's figures to 0.1 ps, but it
   is not the figure of record.
+- The run's ``rebuilt`` check compared the trial's views, committed in
+  ``views/``, with the ones it built (LEF equal, Liberty within 1%). The
+  committed views were then replaced by this run's, so that the next build
+  compares against the release database's own.

@@ -25,11 +25,11 @@ hdr_stitch_eco1,core_area_um2,42672.9
 hdr_stitch_eco1,die_area_um2,43944.3
 hdr_stitch_eco1,excepted_endpoints,5240
 hdr_stitch_eco1,exceptions,10
-hdr_stitch_eco1,hold_slack_ns,0.005809
+hdr_stitch_eco1,hold_slack_ns,0.005823
 hdr_stitch_eco1,max_delays_ns,0.889
 hdr_stitch_eco1,period_ns,0.889
 hdr_stitch_eco1,power_mw,82.8838
 hdr_stitch_eco1,setup_slack_ns,0.00548
 hdr_stitch_eco1,synth_cells,78249
 hdr_stitch_eco1,timed_endpoints,64614
-hdr_stitch_eco1,wire_length_um,541085
+hdr_stitch_eco1,wire_length_um,541084
