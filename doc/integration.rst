@@ -427,8 +427,8 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
-Release 1.2 (run ``release-1.2``, runs/release-1.2.rst) is ECO 1 on the
-database of release 1.1, and its views are the hand-off views. Both its sign-off configurations gave SIGNOFF PASS, with ``--release``.
+Release 1.2 (commit 469ae56, run ``release-1.2``, runs/release-1.2.rst) is
+ECO 1 on the database of release 1.1, and its views are the hand-off views. Both its sign-off configurations gave SIGNOFF PASS, with ``--release``.
 ECO 1 raised hold inside the block at FF from +1.2 to +5.8 ps in both modes,
 which covers the 4 to 6 ps that a flat top level reads worse than the block
 alone, with 0.8 ps to spare above the goal of 5 ps. Setup, the clock tree,

@@ -582,10 +582,11 @@ in doc/flow.rst and the trial on the release database in runs/eco1.rst.
 Release 1.2
 -----------
 
-Release 1.2 is ECO 1 on the routed database of release 1.1, judged in run
-``release-1.2`` (runs/release-1.2.rst) from a clean clone of commit 068892c,
-carried on at commit 1e4f895 after a fault of the Makefile. Both sign-off configurations gave SIGNOFF PASS, in ``make signoff`` and with
-``--release``, and every own check passes on the ECO database.
+Release 1.2 is commit 469ae56: ECO 1 on the routed database of release 1.1,
+built and judged from a clean checkout in run ``release-1.2``
+(runs/release-1.2.rst). Both sign-off configurations gave SIGNOFF PASS, in
+``make signoff`` and with ``--release``, and every own check passes on the
+ECO database, so the design is signed off.
 Hold at FF is +5.8 ps in both modes, and setup, insertion delay and
 port-register skew are those of release 1.1. The RTL and the function are
 unchanged.

@@ -256,6 +256,5 @@ Release run
 
 Run ``release-1.2`` (runs/release-1.2.rst) repeated the trial's last run on
 the release 1.1 database that it had rebuilt from a clean clone: the same 61
-buffers, the same route in two attempts (10 min 23 s there, with the machine
-shared), hold at FF +5.8 ps in both modes, and SIGNOFF PASS of the ECO
+buffers, the same route in two attempts (11 min 54 s there), hold at FF +5.8 ps in both modes, and SIGNOFF PASS of the ECO
 configuration with ``frozen`` passing, also with ``--release``.

@@ -1,55 +1,46 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's database, rebuilt unchanged from its sources,
-with ECO 1 (runs/eco1.rst) on top. Run ``release-1.2`` took a clean clone of
-commit 068892c, with an empty build folder and an empty HOME, and started
-``make signoff``. It was not one uninterrupted run of one commit, and this
-record says where it broke and how it went on.
+Release 1.2 is commit 469ae56: release 1.1's database, rebuilt unchanged from
+its sources, with ECO 1 (runs/eco1.rst) on top. Run ``release-1.2`` took a
+clean clone of that commit, with an empty build folder and an empty HOME, and
+ran ``make signoff`` once, without a stop: every stage of release 1.1 from
+synthesis to GDS with 8 threads, its views and its ``signoff run``, then ECO
+1 to GDS with its timing report, its views, the ECO configuration's ``signoff
+run``, ``check-floorplan`` and every own check on the ECO database with the
+self-tests. ``make signoff`` ended with status 0 after 4 h 10 min 0 s.
+``signoff run --release`` then ran on both configurations on the same build,
+and ``signoff run --record`` on each, for runs/signoff.csv. The record
+that they wrote has every row of both configurations as committed before
+the run (``git status`` showed runs/signoff.csv unchanged), because every
+recorded figure came out the same.
 
-- From the clean clone of 068892c, ``make signoff`` built every stage of
-  release 1.1 to GDS with 8 threads, its views and its ``signoff run``
-  (SIGNOFF PASS), then ECO 1 to GDS with its timing report.
-- ``make eco1-views`` then gave the views' sub-make a stamp folder of its
-  own. Every stage stamp was new there, so make began to rebuild the release
-  database from synthesis in the same build folder. The run was stopped in
-  global placement. The databases it had written again, from synthesis to
-  scan stitching, are byte for byte those of run ``release-1.1`` and of this
-  run's first pass (its later databases had not been touched), and their
-  dates were set back in stage order.
-- Commit 1e4f895 took the stamp folder out of ``eco1-views``. The clone was
-  moved to 1e4f895, whose release 1.1 sources and ECO stage scripts equal
-  068892c's. A ``make -n signoff`` there ran the release configuration's
-  ``signoff run`` again (make runs recipe lines that call make even with
-  ``-n``): SIGNOFF PASS. The ECO databases were left as built, with their
-  dates set after the stamp of ``eco/eco1.mk``, which had changed.
-- The rest of ``make signoff`` was then run step by step in the same clone
-  at 1e4f895: ``make eco1-views``, ``signoff run
-  signoff/hdr_stitch_eco1.toml``, ``make check-floorplan`` and ``make
-  eco1-checks``. ``signoff run --release`` followed on both configurations.
-
-A clean-checkout ``make signoff`` of one commit with the present Makefile has
-therefore not been run.
+The run's files compared with those of the earlier run
+``release-1.2-first`` (below) are byte for byte equal: the synthesis netlist
+``1_2_yosys.v``, the databases ``3_place.odb``, ``4_cts.odb``,
+``5_2_route.odb`` and ``6_final.odb`` of release 1.1, and ``7_1_hold.odb``,
+``7_3_route.odb`` and ``6_final.odb`` of ECO 1. Other stage files were not
+compared. The views it built are byte for byte the committed ones (``views/``
+and ``views/release-1.1``), and every figure of both sign-off reports equals
+``release-1.2-first``'s (1,365 and 1,412 values compared; the one difference
+is the ECO record item's text, which names the recorded value). The layout
+picture runs/routed.png is byte for byte this run's ``final_eco1.png``.
 
 Verdicts
 --------
 
-``make signoff``, the release 1.1 configuration (first pass at 068892c, and
-again at 1e4f895)::
-
-   SIGNOFF PASS hdr_stitch: 30 passed; not applicable: frozen, antenna, levels, faults
-
-The ECO 1 configuration, at 1e4f895::
-
-   SIGNOFF PASS hdr_stitch_eco1: 31 passed; not applicable: antenna, levels, faults
-
-``signoff run --release`` on the same build, at 1e4f895::
+``make signoff`` at 469ae56::
 
    SIGNOFF PASS hdr_stitch: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS hdr_stitch_eco1: 31 passed; not applicable: antenna, levels, faults
 
-Both reports mark the run as a release (``"release": true``). The two
-``--release`` runs shared the machine and took 29 to 30 min each.
+``signoff run --release`` on the same build::
+
+   SIGNOFF PASS hdr_stitch: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hdr_stitch_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Both reports mark the run as a release (``"release": true``) with nothing
+left unrun.
 
 In the ECO configuration ``frozen`` passed every item (logic, placement,
 clock tree, pins, pin order and outline unchanged; 61 cells added, 0 removed,
@@ -59,20 +50,22 @@ that report ``not applicable`` have nothing to judge: the kit has no antenna
 rule in the sign-off, no macro is a hardened block with its own layout, and no
 planted fault is listed.
 
-The interrupted pass also overwrote the scan-chain listing of the release
-database (``reports/.../base/scan_chains.txt``), because it ran the scan
-stitching stage again; that listing comes from the scan restitch of the clock
-stage in a whole run. ``check-scan`` on the ECO netlist then failed on every
-chain against the placement-stage order, and the self-test with it. The
-listing of run ``release-1.1`` was copied in its place: its clock-stage
-databases (``4_cts.odb``) are byte for byte this run's, and its restitch
-summary is the same. ``check-scan`` and ``check-own-selftest`` then passed.
+The own checks on the ECO database, from the same ``make signoff``:
+``check-floorplan`` (on the placement of release 1.1, which ECO 1 keeps),
+``check-insertion`` (349.2 ps at SS, SRAM pins 238.0 ps, ``hclk`` 121.0 ps),
+``check-port-skew`` (15.8 ps at SS, 11.2 ps at FF, against 30 ps),
+``check-slvt`` (14.46%), ``check-xprop`` and ``check-scan`` (trace and shift
+of the 22 chains) on the ECO netlist all passed, and ``check-own-selftest``
+saw every check reject its damaged input.
 
 Stages
 ------
 
 Times are from the log files' write times in the clone's build folder. The
-run started at 22:35:36.
+run started at 03:48:45 and ended at 07:58:45. A CI run (``.ci/run`` on a
+clean clone of the same commit with an empty HOME; 8 passed, 0 failed, in
+24 min 11 s) shared the machine for its first 24 minutes,
+and the two ``--release`` runs its last 14.
 
 .. list-table::
    :header-rows: 1
@@ -81,65 +74,83 @@ run started at 22:35:36.
      - time
      - result
    * - synthesis
-     - 4 min 48 s
+     - 6 min 12 s
      - 78,249 cells
    * - floorplan
-     - 2 min 51 s
+     - 3 min 32 s
      - 54.0% utilization at the frozen outline
    * - placement
-     - 3 min 46 s
+     - 4 min 56 s
      -
    * - clock tree
-     - 6 min 48 s
+     - 7 min 19 s
      -
    * - global route with repair
-     - 8 min 27 s
+     - 9 min 27 s
      - no overflow
    * - detailed route
-     - 1 h 25 min 54 s
-     - 0 markers after 7 iterations (22,507 after the first), as in
-       ``release-1.1``
+     - 1 h 37 min 44 s
+     - 0 markers after 7 iterations (22,507, 2,414, 1,170, 28, 1, 1, 0), as
+       in ``release-1.1``
    * - post-route ECO of the flow
-     - 1 min 51 s
+     - 2 min 57 s
      - nothing to repair, database kept
    * - finish, GDS, picture, report
-     - 4 min 14 s
+     - 5 min 55 s
      - 85,466 cells, 13,090.9 um2
    * - views of release 1.1
-     - 8 min 15 s
-     - built and checked
+     - 11 min 10 s
+     - built and checked, byte for byte ``views/release-1.1``
    * - ``signoff run`` of release 1.1
-     - 17 min 7 s
+     - 21 min 46 s
      - SIGNOFF PASS, every figure equal to ``release-1.1``'s
    * - ECO 1: extraction of the start
-     - 38 s
+     - 46 s
      -
    * - ECO 1: hold step
-     - 2 min 11 s
+     - 2 min 28 s
      - 63 endpoints under 8 ps at FF, 61 hold buffers, no start cell moved
    * - ECO 1: route
-     - 10 min 23 s
+     - 11 min 54 s
      - 2 attempts, 0 markers
    * - ECO 1: finish, GDS, picture
-     - 2 min 23 s
+     - 2 min 50 s
      -
    * - ECO 1: extraction and timing report
-     - 6 min 5 s
+     - 7 min 48 s
      - hold +5.8 ps at FF in both modes
-   * - ECO 1: views (at 1e4f895)
-     - 8 min
-     - built and checked; the abstract equals release 1.1's
-   * - ECO 1: ``signoff run`` (at 1e4f895)
-     - 17 min 3 s
+   * - ECO 1: views
+     - 9 min 53 s
+     - built and checked, byte for byte ``views/``
+   * - ECO 1: ``signoff run``
+     - 21 min 43 s
      - SIGNOFF PASS, 31 checks, ``frozen`` among them
-   * - own checks on the ECO database, and ``check-floorplan``
-     - 9 min 36 s, beside the sign-off
-     - all pass but ``check-scan`` and the self-test, whose chain listing had
-       been overwritten (below); both pass on the listing restored
+   * - ``check-floorplan``
+     - 2 min 32 s
+     - all checks passed
+   * - own checks on the ECO database
+     - 18 min 56 s
+     - all pass, with the self-test
 
-The detailed route took 7 min 15 s longer than in ``release-1.1``, with the
-same iterations and markers; the ECO trial shared the machine during its
-first hour.
+After ``make signoff``, on the same build (the two runs side by side, with 7
+cores each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``signoff run --release``, release 1.1 configuration
+     - 31 min 27 s
+     - SIGNOFF PASS, a release
+   * - ``signoff run --release``, ECO 1 configuration
+     - 32 min 3 s
+     - SIGNOFF PASS, a release
+   * - ``signoff run --record``, both configurations
+     - 30 min 45 s and 30 min 57 s
+     - SIGNOFF PASS (29 and 30 passed; ``record`` is not applicable in a
+       recording run); runs/signoff.csv written again
 
 ECO 1
 -----
@@ -162,21 +173,23 @@ router:
      - 124
      - 47, 9, 5, 5, 5
      - 5
-     - 5 min 4 s
+     - 6 min 7 s
    * - 2
      - 129
      - 38, 2, 1, 0
      - none
-     - 5 min 19 s
+     - 5 min 47 s
 
-The route ended at 0 markers in 10 min 23 s, against 1 h 25 min 54 s for the
+The route ended at 0 markers in 11 min 54 s, against 1 h 37 min 44 s for the
 full route of the same run. It rerouted 129 nets (no clock net); the other
-86,680 nets kept their wires.
+86,680 nets kept their wires. The five held nets released after the first
+attempt were ``net7991``, ``g_lane[6].u_lane.u_setup.lo_less_yh[6]`` and
+``[7]``, ``_012230_`` and ``_012529_``.
 
 Figures
 -------
 
-Sign-off figures of the ECO 1 configuration (``make signoff``, at 1e4f895),
+Sign-off figures of the ECO 1 configuration (``make signoff`` of run ``release-1.2``),
 against run ``release-1.1``:
 
 .. list-table::
@@ -260,19 +273,29 @@ are in runs/release-1.1.rst.
      - +5.8 ps
      - the same path
 
+Earlier attempt: run ``release-1.2-first``
+------------------------------------------
+
+Run ``release-1.2-first`` took a clean clone of commit 068892c and started
+``make signoff``. It built release 1.1 to GDS, its views and its sign-off
+(SIGNOFF PASS), then ECO 1 to GDS with its timing report. ``make
+eco1-views`` then gave the views' sub-make a stamp folder of its own; every
+stage stamp was new there, and make began to rebuild the release database
+from synthesis in the same build folder. The run was stopped in global
+placement. Commit 1e4f895 took the stamp folder out of ``eco1-views``, and
+the rest was run step by step in the same clone at 1e4f895. That pass also
+overwrote the scan-chain listing of the release database, which
+``check-scan`` reads, and the listing of run ``release-1.1`` was copied in
+its place. Its verdicts and figures were those above; since it was not one
+run of one commit, ``release-1.2`` was run to replace it.
+
 Not checked
 -----------
 
-- A clean-checkout ``make signoff`` of one commit with the present Makefile
-  has not been run; the stages above came from 068892c and, after the fault,
-  from 1e4f895 in the same clone.
-- ``runs/signoff.csv``: the ECO configuration's rows were renewed with
-  ``signoff run --record`` on this build. The release configuration's rows
-  are those of run ``release-1.1``, whose figures this build gave again; they
-  were not recorded again.
 - The ECO's own timing report reads the sign-off's figures to 0.1 ps, but it
   is not the figure of record.
-- The run's ``rebuilt`` check compared the trial's views, committed in
-  ``views/``, with the ones it built (LEF equal, Liberty within 1%). The
-  committed views were then replaced by this run's, so that the next build
-  compares against the release database's own.
+- The GDS files differ from ``release-1.2-first``'s in their header (its
+  date); the layouts were compared only through the databases and the
+  sign-off's DRC and LVS.
+- The run's stage times include the machine's sharing noted above; they are
+  not a benchmark.

@@ -341,7 +341,7 @@ stage that gives the figure.
      - 16 (router, attempt 1)
      - -
      - eco1.rst (Trial)
-   * - ``release-1.2``
+   * - ``release-1.2-first``
      - clean clone of 068892c, empty build folder and HOME; carried on at
        1e4f895 in the same clone after a fault of the Makefile
      - release 1.1 to GDS and sign-off, ECO 1 to GDS, views, both sign-offs,
@@ -352,4 +352,27 @@ stage that gives the figure.
      - 0
      - 0 (deck), 0 (router, full route and ECO route)
      - 13,095
+     - release-1.2.rst (Earlier attempt; SIGNOFF PASS on both, not one run)
+   * - ``release-1.2``
+     - 469ae56, clean clone, empty build folder and HOME
+     - one ``make signoff``: release 1.1 to GDS and sign-off, ECO 1 to GDS,
+       views, both sign-offs, own checks; then ``--release`` and
+       ``--record`` on both
+     - +5.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (deck), 0 (router, full route and ECO route)
+     - 13,095
      - release-1.2.rst (SIGNOFF PASS on both configurations)
+   * - ``ci``
+     - 469ae56
+     - placement, in a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.2.rst (``.ci/run``: 8 passed, 24 min 11 s, beside the
+       release run)
