@@ -38,6 +38,7 @@ module ahb_slave #(
   // apply channel
   output logic         apply_req,
   output logic         apply_pending,
+  input  logic         apply_taken,
   input  logic         apply_ack,
 
   // parameter set
@@ -124,11 +125,13 @@ module ahb_slave #(
   logic fabric_echo_seen;
   logic core_busy_seen;
   logic table_ack_seen;
+  logic apply_taken_seen;
   logic apply_ack_seen;
   logic slave_held;
   logic clear;
   logic table_settled;
   logic apply_settled;
+  logic taken_settled;
   logic core_down;
 
   logic phase_valid;
@@ -148,7 +151,7 @@ module ahb_slave #(
   logic finish;
   logic issue;
   logic table_answer;
-  logic apply_commit;
+  logic apply_issue;
   logic apply_pending_next;
   logic [31:0] register_value;
   logic [95:0] staging;
@@ -179,6 +182,12 @@ module ahb_slave #(
     .q(table_ack_seen)
   );
 
+  sync_2ff u_sync_apply_taken (
+    .clk(hclk),
+    .d(apply_taken),
+    .q(apply_taken_seen)
+  );
+
   sync_2ff u_sync_apply_ack (
     .clk(hclk),
     .d(apply_ack),
@@ -198,10 +207,12 @@ module ahb_slave #(
   assign slave_held = fabric_reset | fabric_in_reset | fabric_echo_seen;
   assign clear = fabric_echo_seen | core_reset_seen;
 
-  // handshake ends clear again after a core reset
+  // handshake ends clear again after a core reset; the taken pair stands apart only while an
+  // APPLY waits for the core, when no other transfer can read core_down
   assign table_settled = table_live | (table_ack_seen == table_req);
   assign apply_settled = apply_pending | (apply_ack_seen == apply_req);
-  assign core_down = core_reset_seen | ~table_settled | ~apply_settled;
+  assign taken_settled = apply_taken_seen == apply_req;
+  assign core_down = core_reset_seen | ~table_settled | ~apply_settled | ~taken_settled;
 
   // address phase, recorded even while the slave is held
   always_ff @(posedge hclk) begin
@@ -243,7 +254,10 @@ module ahb_slave #(
     endcase
   end
 
-  assign start_quick = (start_kind == KIND_PARAM) | (start_kind == KIND_APPLY) | (start_kind == KIND_STAGE);
+  // An APPLY waits, like a table access, until the core has taken the request, and answers
+  // ERROR if the fabric side sees a core reset first: a core in reset takes nothing, and the
+  // fabric side learns of the reset only some cycles after it starts.
+  assign start_quick = (start_kind == KIND_PARAM) | (start_kind == KIND_STAGE);
 
   // response
   always_comb begin
@@ -289,6 +303,12 @@ module ahb_slave #(
             if (core_reset_seen) begin
               resp_next = 1'b1;
               serve_next = SERVE_ERROR;
+            end
+            else if (phase_kind == KIND_APPLY) begin
+              if (apply_taken_seen == apply_req)
+                ready_next = 1'b1;
+              else
+                serve_next = SERVE_TABLE;
             end
             else if (table_ack_seen == table_req) begin
               if (response_error) begin
@@ -340,8 +360,9 @@ module ahb_slave #(
   assign issue = ~hready & phase_valid & ~slave_held & (serve == SERVE_WORK) & ~core_down
                & ((phase_kind == KIND_COMMIT) | (phase_kind == KIND_TABLE_READ));
   assign table_answer = ~hready & phase_valid & ~slave_held & (serve == SERVE_TABLE) & ~core_reset_seen
-                      & (table_ack_seen == table_req);
-  assign apply_commit = finish & (phase_kind == KIND_APPLY);
+                      & (phase_kind != KIND_APPLY) & (table_ack_seen == table_req);
+  assign apply_issue = ~hready & phase_valid & ~slave_held & (serve == SERVE_WORK) & ~core_down
+                     & (phase_kind == KIND_APPLY);
 
   // read data
   always_comb begin
@@ -474,7 +495,7 @@ module ahb_slave #(
   always_comb begin
     if (clear)
       apply_pending_next = 1'b0;
-    else if (apply_commit)
+    else if (apply_issue)
       apply_pending_next = 1'b1;
     else if (apply_ack_seen == apply_req)
       apply_pending_next = 1'b0;
@@ -489,7 +510,7 @@ module ahb_slave #(
   always_ff @(posedge hclk) begin
     if (clear)
       apply_req <= 1'b0;
-    else if (apply_commit)
+    else if (apply_issue)
       apply_req <= ~apply_req;
   end
 

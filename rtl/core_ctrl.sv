@@ -26,6 +26,7 @@ module core_ctrl #(
   // apply channel from the fabric side
   input  logic                apply_req,
   input  logic                apply_live,
+  output logic                apply_taken,
   output logic                apply_ack,
 
   // lanes
@@ -221,6 +222,15 @@ module core_ctrl #(
   end
 
   // apply
+  // The taken toggle follows the request toggle while the core is not held, so the fabric side
+  // answers an APPLY only once a core out of reset has the request.
+  always_ff @(posedge clk) begin
+    if (clear)
+      apply_taken <= 1'b0;
+    else if (~hold)
+      apply_taken <= apply_req_seen;
+  end
+
   assign apply_pending = apply_req_seen ^ apply_ack;
   assign apply_fire = apply_armed & ~core_busy & ~hold;
 

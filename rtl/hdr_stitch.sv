@@ -52,6 +52,7 @@ module hdr_stitch #(
 
   logic apply_req;
   logic apply_pending;
+  logic apply_taken;
   logic apply_ack;
 
   logic adapt_en;
@@ -143,6 +144,7 @@ module hdr_stitch #(
     .response_data(response_data),
     .apply_req(apply_req),
     .apply_pending(apply_pending),
+    .apply_taken(apply_taken),
     .apply_ack(apply_ack),
     .adapt_en(adapt_en),
     .bp1(bp1),
@@ -180,6 +182,7 @@ module hdr_stitch #(
     .response_data(response_data),
     .apply_req(apply_req),
     .apply_live(apply_pending),
+    .apply_taken(apply_taken),
     .apply_ack(apply_ack),
     .apply(apply),
     .table_request(table_request),

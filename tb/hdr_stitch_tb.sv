@@ -363,10 +363,14 @@ module hdr_stitch_tb;
     return TABLE + 17'(lane * 'h1000) + 17'(word * 'h10) + 17'(part * 4);
   endfunction
 
-  // OVL_K checks its data before answering, so its writes take one more cycle, except an ERROR that needs no data
+  // OVL_K checks its data before answering, so its writes take one more cycle, except an ERROR that needs no data.
+  // An APPLY waits until the core has taken the request: OKAY after 4 wait states at the rated clocks, or ERROR,
+  // at once when refused or after waiting when the fabric side sees a core reset first.
   function automatic bit register_waits_ok(input logic [16:0] addr, input bit write, input bit error, input int waits);
     if (write && addr == OVL_K)
       return error ? (waits == 1 || waits == 2) : waits == 1;
+    if (write && addr == APPLY)
+      return error ? waits >= 1 : waits == 4;
     return waits == ((write && !error) ? 0 : 1);
   endfunction
 
@@ -2115,6 +2119,77 @@ module hdr_stitch_tb;
     wait_core_clear("after test mode");
     restart_rows(p, 1, "after test mode");
     read_back(16, "core reset");
+    reset_apply();
+  endtask
+
+  // An APPLY whose address phase falls anywhere from just before a minimum-length core reset to past the time
+  // when the fabric side has seen the reset end: an OKAY must be followed by the new set in the next row, and an
+  // ERROR by the set at zero. The fall is placed 1 to 9 clk edges after an hclk edge, which puts it at nine
+  // phases of hclk, and the address phase on each of the 2nd to 9th hclk edges after that edge.
+  task automatic reset_apply();
+    params_t set_a;
+    params_t set_b;
+    int apply_id;
+    int okay;
+    int refused;
+    realtime fall;
+    realtime address;
+    realtime error_from;
+    realtime error_to;
+    okay = 0;
+    refused = 0;
+    error_from = 1.0e9;
+    error_to = -1.0e9;
+    for (int edge_delay = 0; edge_delay < 8; edge_delay++) begin
+      for (int clk_delay = 0; clk_delay < 9; clk_delay++) begin
+        set_a = random_params();
+        set_b = random_params();
+        apply_params(set_a);
+        write_params(set_b);
+        check_status(0, "before the reset");
+        after_hclk();
+        fork
+          begin
+            clk_cycles(clk_delay + 1);
+            #0.05;
+            rst_n = 1'b0;
+            fall = $realtime;
+            flush_columns();
+            clk_cycles(CORE_RESET_CYCLES);
+            #0.05;
+            rst_n = 1'b1;
+          end
+          begin
+            hclk_cycles(edge_delay);
+            #0.05;
+            apply_id = ahb_post(APPLY, 1'b1, random32(), EXPECT_ANY);
+          end
+        join
+        ahb_wait(apply_id);
+        address = address_time[apply_id % SLOTS];
+        wait_core_clear("APPLY around a core reset");
+        if (done_error[apply_id % SLOTS]) begin
+          refused++;
+          if (address - fall < error_from)
+            error_from = address - fall;
+          if (address - fall > error_to)
+            error_to = address - fall;
+        end else begin
+          okay++;
+          wait_status(PENDING, 1'b0, "APPLY answered OKAY around a core reset was never carried out");
+          core_params = staged_params();
+        end
+        check_status(0, "after an APPLY around a core reset");
+        push_random_rows(1);
+        wait_traffic($sformatf("row after an APPLY %0.3f ns after the fall of rst_n (%s)", address - fall,
+                               pick(done_error[apply_id % SLOTS], "ERROR", "OKAY")));
+      end
+    end
+    note($sformatf("reset apply: %0d APPLY answered OKAY and carried out, %0d answered ERROR, with address phases %0.3f to %0.3f ns after the fall",
+                   okay, refused, error_from, error_to));
+    if (okay == 0 || refused == 0)
+      report_error("reset apply: the sweep did not reach both outcomes");
+    read_back(16, "reset apply");
   endtask
 
   // edges from rst_n falling to col_ready low, with pix_ready high and the datapath idle
