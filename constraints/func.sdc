@@ -29,16 +29,26 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set fabric_reference [at_mean_arrival hclk]
 
+# The readout and the ISP clock their registers 350 ps after the clock pin at SS
+# (requirements, clock insertion delay), and the delays count from the mean
+# arrival at this block's registers, which is earlier. readout_offset is the
+# difference at SS, rounded up (at least 350 ps less the mean arrival, which
+# check-port-skew measures), and stands at every corner. It is added where it
+# makes the check harder: to the setup budgets of the column bus and pix_ready,
+# and to the hold side of col_ready and the pixel bus. Input hold and output
+# setup stay at the mean arrival, which is the harder frame for them.
+set readout_offset 50
+
 # column bus
-set_input_delay {*}$core_reference -max 355 [get_ports {col_valid col_data[*]}]
+set_input_delay {*}$core_reference -max [expr {355 + $readout_offset}] [get_ports {col_valid col_data[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {col_valid col_data[*]}]
 set_output_delay {*}$core_reference -max 400 [get_ports col_ready]
-set_output_delay {*}$core_reference -min 0 [get_ports col_ready]
+set_output_delay {*}$core_reference -min [expr {-$readout_offset}] [get_ports col_ready]
 
 # pixel bus
 set_output_delay {*}$core_reference -max 400 [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$core_reference -min 0 [get_ports {pix_valid pix_data[*]}]
-set_input_delay {*}$core_reference -max 445 [get_ports pix_ready]
+set_output_delay {*}$core_reference -min [expr {-$readout_offset}] [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$core_reference -max [expr {445 + $readout_offset}] [get_ports pix_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports pix_ready]
 
 # ahb-lite

@@ -58,13 +58,18 @@ export MACRO_CLOCK_LEAD_MAX = 100
 export MACRO_CLOCK_CELL = BUFx8_ASAP7_75t_SL
 export MACRO_CLOCK_CELL_DELAY = 20
 export CTS_HOLD_SLACK_MARGIN = 12
-export GRT_HOLD_SLACK_MARGIN = 5
+# The hold margin on the global routes is twice the 5 ps goal at FF: on release 1.1's database a
+# margin of 5 ps came out of the extraction at +1.2 ps (runs/eco1.rst).
+export GRT_HOLD_SLACK_MARGIN = 10
 # percent below the slew and capacitance limits for the repair on the global routes (flow/global_route.tcl)
 export GRT_SLEW_MARGIN = 25
 
 # routing and finish
 export FILLER_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-export ECO_HOLD_MARGIN = 5
+# the routed database is repaired where hold at a corner is under ECO_HOLD_GOAL (ps), to
+# ECO_HOLD_MARGIN, which allows for the estimated wires of the new cells (runs/eco1.rst)
+export ECO_HOLD_GOAL = 5
+export ECO_HOLD_MARGIN = 8
 # slew and capacitance repair in the ECO (off: its route did not converge, runs/eco.rst), and its
 # margin in percent below the limits, for the wires that it adds (flow/eco.tcl)
 export ECO_REPAIR_ELECTRICAL = 0

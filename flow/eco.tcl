@@ -78,12 +78,13 @@ report_slack before
 
 # A repair reroutes across the whole die: the router's first pass over the block took 20 minutes
 # for 22 nets, and a pin left without access (DRT-1231) starts it again. So the routed database
-# is edited only where it misses setup or hold at a corner (or slew or capacitance, where their
-# repair is on); the margins apply to that repair.
+# is edited only where it misses setup at a corner, or has less hold than the goal of
+# ECO_HOLD_GOAL (or misses slew or capacitance, where their repair is on); the margins apply to
+# that repair.
 set missed 0
 foreach corner {slow fast} {
-  foreach side {max min} {
-    if { [sta::worst_slack_scene [sta::find_scene $corner] $side] < 0 } {
+  foreach {side goal} [list max 0 min [expr { $::env(ECO_HOLD_GOAL) * 1e-12 }]] {
+    if { [sta::worst_slack_scene [sta::find_scene $corner] $side] < $goal } {
       set missed 1
     }
   }
@@ -101,7 +102,7 @@ if { $electrical > 0 && $::env(ECO_REPAIR_ELECTRICAL) } {
 }
 if { !$missed } {
   set report [open $::env(REPORTS_DIR)/eco.txt a]
-  puts $report "setup and hold met at both corners, nothing else to repair: the routed database is kept as it is"
+  puts $report "setup met and hold at least $::env(ECO_HOLD_GOAL) ps at both corners, nothing else to repair: the routed database is kept as it is"
   close $report
   puts [exec cat $::env(REPORTS_DIR)/eco.txt]
   write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -59,14 +59,20 @@ module lane_sequencer (
   logic       expire;
 
   // beat counter, one copy in every lane
+  // col_valid arrives late, so the increment is a kept signal of its own: otherwise synthesis
+  // takes the accept into the adder as its carry-in, and col_valid ripples through the carry chain
   assign accept = col_valid && run;
+
+  (* keep *)
+  logic [8:0] beat_next;
+  assign beat_next = beat + 9'd1;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       beat <= 9'd0;
     end else if (accept) begin
-      beat <= beat + 9'd1;
+      beat <= beat_next;
     end
   end
 

@@ -6,6 +6,9 @@ CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
 
+# constraints of the func mode
+CHECK_FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
+
 # parasitics: a given SPEF, else rcx (extracted from the routed database) or placement (estimated)
 CHECK_SPEF ?=
 CHECK_PARASITICS ?= rcx
@@ -47,7 +50,7 @@ check-parasitics:
 	fi
 
 # one timing session: $(call check_timing,SCRIPT,CORNER,LOG)
-check_timing = CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_CORNER=$(2) \
+check_timing = CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CORNER=$(2) \
 	CHECK_LIBS="$$(sed -n 's/^$(2) //p' $(CHECK_LIBRARIES))" \
 	CHECK_SPEF=$(CHECK_SPEF_FILE) CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	CHECK_SPEF_ORIGIN="$(if $(CHECK_SPEF),given,extracted with the platform's rcx_patterns.rules)" \
@@ -142,18 +145,25 @@ check-own-selftest: $(CHECK_LIBRARIES) $(CHECK_MODELS)/.done
 			$(CHECK_OPENROAD) scripts/damage_checks.tcl > $(SELFTEST_OUT)/damage_$$damage.log 2>&1 || \
 			{ tail -5 $(SELFTEST_OUT)/damage_$$damage.log; exit 1; }; \
 	done
+	sed 's/^set readout_offset .*/set readout_offset 0/' constraints/func.sdc > $(SELFTEST_OUT)/readout_offset_zero.sdc
+	grep -q '^set readout_offset 0$$' $(SELFTEST_OUT)/readout_offset_zero.sdc
 	for damage in scan_swap scan_enable_low reset_removed; do \
 		PYTHONPYCACHEPREFIX=$(CHECKS_OUT)/pycache $(PYTHON_EXE) scripts/damage_netlist.py $$damage \
 			$(CHECK_NETLIST) $(SELFTEST_OUT)/$$damage.v || exit 1; \
 	done
 	for case in "check-insertion clock_delay odb:^FAIL clk insertion delay .* at col_ready" \
 		"check-port-skew clock_delay odb:^FAIL SS: .* at col_ready" \
+		"check-port-skew readout_offset_zero sdc:^FAIL readout frame: readout_offset 0 ps" \
 		"check-slvt slvt odb:^FAIL SLVT share" \
 		"check-scan scan_swap v:^FAIL chain 3: traced clk" \
 		"check-scan scan_enable_low v:^FAIL chain 5: bit" \
 		"check-xprop reset_removed v:^FAIL .*pix_valid x"; do \
 		set -- $${case%%:*}; expected=$${case#*:}; \
-		if [ $$3 = odb ]; then input="CHECK_ODB=$(SELFTEST_OUT)/$$2.odb"; else input="CHECK_NETLIST=$(SELFTEST_OUT)/$$2.v"; fi; \
+		case $$3 in \
+			odb) input="CHECK_ODB=$(SELFTEST_OUT)/$$2.odb";; \
+			sdc) input="CHECK_FUNC_SDC=$(SELFTEST_OUT)/$$2.sdc";; \
+			*) input="CHECK_NETLIST=$(SELFTEST_OUT)/$$2.v";; \
+		esac; \
 		log=$(SELFTEST_OUT)/$$1_$$2.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$1 $$input CHECK_SPEF= > $$log 2>&1; then \
 			echo "check-own-selftest: $$1 passed $$2"; exit 1; \

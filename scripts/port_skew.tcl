@@ -79,4 +79,30 @@ if { $over > 0 } {
   exit 1
 }
 puts [format "ok   %s: every port register within %s ps of the mean, worst %.1f ps" $corner $window $worst]
+
+# At SS the port budgets put the readout's and the ISP's registers readout_offset after the
+# reference register of the constraints (func.sdc), which must therefore be no less than 350 ps
+# less that register's late arrival.
+if { $corner eq "SS" } {
+  if { ![info exists ::readout_offset] || ![string is double -strict $::readout_offset] } {
+    puts "FAIL readout frame: the constraints set no readout_offset"
+    exit 1
+  }
+  set reference [lindex [at_mean_arrival clk] end]
+  set reference_arrival [get_property $reference arrival_max_rise]
+  if { ![string is double -strict $reference_arrival] || abs($reference_arrival) > 1e6 } {
+    puts "FAIL readout frame: no clk arrival at the reference register [get_full_name $reference]"
+    exit 1
+  }
+  set needed [expr { 350.0 - $reference_arrival }]
+  puts [format "FIGURE reference_arrival_ss_ps %.1f" $reference_arrival]
+  puts [format "FIGURE readout_offset_needed_ps %.1f" $needed]
+  if { $::readout_offset < $needed } {
+    puts [format "FAIL readout frame: readout_offset %s ps, but the reference register %s is clocked at %.1f ps, %.1f ps before 350" \
+      $::readout_offset [get_full_name $reference] $reference_arrival $needed]
+    exit 1
+  }
+  puts [format "ok   readout frame: readout_offset %s ps covers the %.1f ps from the reference register (%.1f ps) to 350 ps" \
+    $::readout_offset $needed $reference_arrival]
+}
 puts "port skew $corner: PASS"
