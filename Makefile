@@ -154,9 +154,9 @@ $(FLOW_REPORTS)/timing_6_final.txt: $(FLOW_RESULTS)/6_final.odb \
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # sign-off
-# Every stage of release 1.1 is brought up to date from the committed files and signed off, then
-# ECO 1 runs on its routed database and is signed off in turn, with the project's own checks on the
-# ECO database.
+# Every stage, the post-route ECO among them, is brought up to date from the committed files,
+# the views are built from the final database, and the result is signed off, with the project's
+# own checks on the final database.
 OWN_CHECKS := check-floorplan check-insertion check-port-skew check-slvt check-xprop check-scan check-own-selftest
 
 signoff:
@@ -165,10 +165,9 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
 	@status=0; signoff run signoff/hdr_stitch.toml || status=1; \
-	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco1-views; } || status=1; \
-	signoff run signoff/hdr_stitch_eco1.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # floorplan and scan targets
@@ -202,5 +201,4 @@ clean-flow:
 include flow/eco.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/eco1.mk
 include ci.mk

@@ -23,7 +23,6 @@ ci:
 # bench, coverage and mutants on the RTL
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	signoff validate signoff/hdr_stitch_eco1.toml
 
 # constraints and taps on the placed database
 ci-early: $(FLOW_RESULTS)/3_place.odb

@@ -1,3 +1,6 @@
+# ECO 1 is not part of the build: it belongs to release 1.2 and runs from a checkout of commit
+# d160ac1, whose Makefile includes this file and which keeps eco/hdr_stitch_eco1.toml as
+# signoff/hdr_stitch_eco1.toml (runs/eco1.rst).
 # ECO 1: hold margin at the fast corner, on the routed database of release 1.1
 ECO1_START := $(FLOW_WORK)/results/asap7/hdr_stitch/base/6_final.odb
 ECO1_RESULTS := $(FLOW_WORK)/results/asap7/hdr_stitch/eco1

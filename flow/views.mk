@@ -34,9 +34,8 @@ views: $(VIEWS_BUILT) $(VIEWS_CHECKED)
 	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/clock_$(corner).txt $(VIEWS_WORK)/model_$(corner).txt)
 	@echo "views: $(VIEWS_OUT) from $(VIEWS_ODB)"
 
-# the committed abstract and models, after a check of the new ones; those of the release 1.1
-# database are kept under views/release-1.1, and views/ holds ECO 1's (make eco1-views-update)
-VIEWS_COMMITTED_DIR ?= views/release-1.1
+# the committed abstract and models, after a check of the new ones
+VIEWS_COMMITTED_DIR ?= views
 
 views-update: views
 	mkdir -p $(VIEWS_COMMITTED_DIR)

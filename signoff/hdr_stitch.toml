@@ -7,6 +7,19 @@ synth = "build/flow/results/asap7/hdr_stitch/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hdr_stitch/base/6_final.odb"
 gds = "build/flow/results/asap7/hdr_stitch/base/6_final.gds"
 
+# hold margin at FF for a flat top level, which reads hold inside a block 4 to 6 ps worse
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
@@ -68,15 +81,15 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so only htrans[1] is decoded"
 
-# views of release 1.1, built by make views from its database; the hand-off views in views/ are ECO 1's
+# hand-off views, built by make views from the final database
 [[rebuilt]]
-committed = "views/release-1.1/hdr_stitch.lef"
+committed = "views/hdr_stitch.lef"
 built = "build/views/hdr_stitch.lef"
 
 [[rebuilt]]
-committed = "views/release-1.1/hdr_stitch_ss.lib"
+committed = "views/hdr_stitch_ss.lib"
 built = "build/views/hdr_stitch_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/hdr_stitch_ff.lib"
+committed = "views/hdr_stitch_ff.lib"
 built = "build/views/hdr_stitch_ff.lib"

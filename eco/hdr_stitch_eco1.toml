@@ -1,3 +1,5 @@
+# Sign-off configuration of ECO 1 (release 1.2), kept with its scripts; it runs from a checkout of
+# commit d160ac1, where it lies at signoff/hdr_stitch_eco1.toml.
 include = "signoff/hdr_stitch.limits.toml"
 design = "design.json"
 patience = 4
