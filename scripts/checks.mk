@@ -27,7 +27,7 @@ CHECK_MODELS = $(CHECKS_OUT)/models
 ODB_RUN = $(CHECKS_OUT)/$(notdir $(basename $(CHECK_ODB)))
 NETLIST_RUN = $(CHECKS_OUT)/$(notdir $(basename $(CHECK_NETLIST)))
 
-.PHONY: check-insertion check-port-skew check-slvt check-xprop check-scan check-own-selftest check-netlist check-parasitics
+.PHONY: report-test-mode check-insertion check-port-skew check-slvt check-xprop check-scan check-own-selftest check-netlist check-parasitics
 
 # the platform's slow and fast lists, with the SRAM and the RVT port drivers that the constraints name
 $(CHECK_LIBRARIES): flow/config.mk
@@ -49,8 +49,8 @@ check-parasitics:
 			{ grep -E "^FAIL|ERROR" $(basename $(CHECK_SPEF_FILE)).log; rm -f $(CHECK_SPEF_FILE); exit 1; }; \
 	fi
 
-# one timing session: $(call check_timing,SCRIPT,CORNER,LOG)
-check_timing = CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_CORNER=$(2) \
+# one timing session: $(call check_timing,SCRIPT,CORNER,LOG[,SDC]), in func unless an SDC is named
+check_timing = CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(if $(4),$(4),$(CHECK_FUNC_SDC)) CHECK_CORNER=$(2) \
 	CHECK_LIBS="$$(sed -n 's/^$(2) //p' $(CHECK_LIBRARIES))" \
 	CHECK_SPEF=$(CHECK_SPEF_FILE) CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	CHECK_SPEF_ORIGIN="$(if $(CHECK_SPEF),given,extracted with the platform's rcx_patterns.rules)" \
@@ -67,6 +67,12 @@ check-port-skew: $(CHECK_LIBRARIES) check-parasitics
 	( $(call check_timing,port_skew,SS,$(ODB_RUN)/port_skew_ss.log) ); slow=$$?; \
 	( $(call check_timing,port_skew,FF,$(ODB_RUN)/port_skew_ff.log) ); fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
+
+# test-mode figures of the integration notes (scripts/test_mode_figures.tcl), at SS
+report-test-mode: $(CHECK_LIBRARIES) check-parasitics
+	mkdir -p $(ODB_RUN)
+	TEST_FIGURES=scan_enable $(call check_timing,test_mode_figures,SS,$(ODB_RUN)/scan_enable_ss.log,$(CURDIR)/scripts/scan_enable.sdc)
+	TEST_FIGURES=crossings $(call check_timing,test_mode_figures,SS,$(ODB_RUN)/crossings_ss.log,$(CURDIR)/scripts/scan_enable.sdc)
 
 check-slvt:
 	mkdir -p $(ODB_RUN)
