@@ -69,7 +69,9 @@ Stages
      - M2 to M7, clock nets between buffers on M6 and M7; slew, setup and hold
        repaired again on the global routes, the slew with ``scan_en`` and
        ``test_mode`` out of case analysis and 25% below the limit
-       (runs/closure.rst, Slew)
+       (runs/closure.rst, Slew), hold at FF to a margin of 10 ps, twice the
+       goal, because release 1.1's margin of 5 ps came out of the extraction
+       at +1.2 ps
    * - detailed route
      - ``flow/detail_route.tcl``
      - ``5_2_route.odb``
@@ -77,9 +79,10 @@ Stages
    * - post-route ECO
      - ``flow/eco.tcl``
      - ``5_3_eco.odb``
-     - extraction; only where setup or hold misses: hold then setup repair on
-       the extracted parasitics, new and resized cells legalised, their nets
-       routed again. Slew and capacitance misses are reported; their repair
+     - extraction; only where setup misses or hold at a corner is under
+       ``ECO_HOLD_GOAL`` (5 ps): hold repair to ``ECO_HOLD_MARGIN`` (8 ps),
+       then setup repair, on the extracted parasitics, new and resized cells
+       legalised, their nets routed again. Slew and capacitance misses are reported; their repair
        is off (``ECO_REPAIR_ELECTRICAL``, runs/eco.rst)
    * - finish
      - ``flow/finish.tcl``, ORFS ``do-gds``
@@ -89,48 +92,16 @@ Stages
 ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
 ``make route`` and ``make finish`` stop after the stage named. ``make flow-ci``
 runs through placement, its report and the floorplan check. ``make signoff``
-brings every stage up to date, runs ``signoff run signoff/hdr_stitch.toml``,
-then ECO 1 and ``signoff run signoff/hdr_stitch_eco1.toml``, and then the
-project's own checks on the ECO database.
+brings every stage up to date, builds the views, runs ``signoff run
+signoff/hdr_stitch.toml`` and then the project's own checks on the final
+database.
 
-ECO 1 is a set of stages of its own on the finished database of release 1.1,
-in the build variant ``eco1`` (``eco/eco1.mk``). The release scripts above are
-not changed by it, so ``make`` still builds the release 1.1 database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - script
-     - database
-     - does
-   * - extraction
-     - ``scripts/extract_parasitics.tcl``
-     - ``7_0_start.spef``
-     - parasitics of the release database, in a session of its own
-   * - hold
-     - ``eco/hold.tcl``
-     - ``7_1_hold.odb``, ``7_2_grt.odb``
-     - hold repair at FF with an 8 ps margin and a 6 ps setup margin; new
-       cells placed in free sites with every start cell locked; incremental
-       global route of the nets whose pins changed
-   * - route
-     - ``eco/route.tcl``
-     - ``7_3_route.odb``
-     - detailed route of the changed nets, with every other wire held as
-       special wiring and attached again afterwards; up to five attempts,
-       each releasing the held nets at the markers that the last one left
-   * - finish
-     - ``eco/finish.tcl``, ORFS ``do-gds``
-     - ``6_final.odb``, ``6_final.gds``
-     - filler, DEF, netlist and GDS
-   * - report
-     - ``eco/report.tcl``
-     - ``6_final.spef``, ``eco1_timing.txt``
-     - extraction, then setup and hold in both modes at SS, TT and FF, one
-       session each
-
-runs/eco1.rst gives the reasons for the route stage's form.
+ECO 1, a timing ECO on the routed database of release 1.1, is not part of the
+build. Its scripts stay in ``eco/`` with its sign-off configuration
+``eco/hdr_stitch_eco1.toml``, and run from a checkout of commit d160ac1
+(release 1.2), where ``eco/eco1.mk`` is included by the Makefile and the
+configuration lies in ``signoff/``. runs/eco1.rst describes its stages and the
+reasons for their form.
 
 A stage is run again when the content of its scripts, of the settings up to its
 section of ``flow/config.mk`` or of the constraints changes, not when a file's

@@ -103,8 +103,10 @@ Column bus
 
 A beat transfers on every rising ``clk`` edge at which ``col_valid`` and
 ``col_ready`` are both high. ``col_ready`` is ``pix_ready`` delayed by one
-register, so it follows the ISP with one cycle of delay, and it is low while the
-core is in reset and on the first edge after the reset ends. ``col_data`` is
+register, so it follows the ISP with one cycle of delay. It is low while the
+core is in reset and rises on the fifth ``clk`` edge after ``rst_n`` rises, or
+the sixth if the pin is sampled late, so the first beat after a core reset
+transfers on the sixth edge (seventh). ``col_data`` is
 taken only on a transfer.
 
 The beats of a row are counted from 0 to 511, and the counter wraps after beat
@@ -133,7 +135,11 @@ The slave decodes ``haddr[16:0]``. Only 32-bit transfers (``hsize`` = 2, word
 aligned) are accepted. Others end with an ERROR response and change nothing.
 IDLE and BUSY transfers get a zero-wait OKAY. Every ERROR is the standard
 two-cycle response (``hresp`` high with ``hreadyout`` low, then with
-``hreadyout`` high).
+``hreadyout`` high). A refused transfer starts its ERROR response at once,
+with no wait state before it. The exceptions are an ``OVL_K`` write of 14 or
+15, which gets it after its one wait state, a table access that the core
+refuses or times out, which gets it when the core answers, and an ``APPLY``
+that meets a core reset, which gets it when the fabric side sees the reset.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +150,11 @@ two-cycle response (``hresp`` high with ``hreadyout`` low, then with
    * - register write
      - 0 (``OVL_K``: 1)
      - OKAY, or ERROR as listed below
+   * - ``APPLY`` write
+     - until the core has taken the request: 4 at the rated clocks, 5 if a
+       synchroniser samples late
+     - OKAY once the core has the request; ERROR as listed below, or when
+       the fabric side sees a core reset first
    * - register read
      - 1
      - OKAY, or ERROR for an unmapped address
@@ -163,7 +174,10 @@ read returns the value after any earlier write has taken effect.
 While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
 high, as AHB requires. A transfer whose address phase falls on the first edges
 after ``hresetn`` rises is held with ``hreadyout`` low until the slave leaves
-reset and is then served normally.
+reset and is then served normally. The slave leaves reset once its
+synchroniser and the core's echo release it: by the fifth ``hclk`` edge after
+``hresetn`` rises when every synchroniser samples promptly, and by the eighth
+when they sample late.
 
 Registers
 ~~~~~~~~~
@@ -254,14 +268,21 @@ that was last applied ("Global parameters and apply" in the specification).
 - A write to a parameter register, or to ``APPLY``, while ``apply_pending`` is 1
   answers ERROR and changes nothing.
 - A write to ``APPLY`` while ``core_in_reset`` is 1 answers ERROR.
-- ``apply_pending`` rises on the edge that ends the ``APPLY`` write and falls
-  when the core has copied the set. It also falls on a core reset, which drops
-  the apply.
+- An ``APPLY`` write waits until the core, out of reset, has taken the
+  request, and then answers OKAY. A core in reset takes nothing, and the
+  fabric side sees a core reset only some cycles after ``rst_n`` falls, so an
+  ``APPLY`` that meets a core reset answers ERROR once the fabric side sees it.
+  An ``APPLY`` answered OKAY is carried out unless a core reset starts after
+  it.
+- ``apply_pending`` rises on the edge that ends the first wait state of the
+  ``APPLY`` write and falls when the core has copied the set. It also falls on
+  a core reset, which drops the apply.
 - ``core_busy`` is the datapath's busy level, passed through a synchroniser,
   so it lags the core by a few cycles.
 - ``core_in_reset`` is 1 from the fabric side's view of a core reset until
   both toggle pairs of the request and apply channels stand equal again after
-  it. Table accesses, staging writes and ``APPLY`` answer ERROR meanwhile.
+  it, which is less than six ``hclk`` cycles after ``rst_n`` rises. Table
+  accesses, staging writes and ``APPLY`` answer ERROR meanwhile.
 - ``OVL_K`` takes one wait state, because ``hwdata`` is not known on the
   address edge and an ERROR response needs ``hreadyout`` low in its first
   cycle.
@@ -321,11 +342,12 @@ to L-1 and word 0 to 255. A lane number of L or above answers ERROR. Part 0 is
 bits [31:0] of the word, part 1 bits [63:32] (the even column's entry), part 2
 bits [95:64] and part 3 bits [127:96] (the odd column's entry).
 
-Writes to parts 0 to 2 load a staging register, whatever lane and word they
-name. A write to part 3 commits the three staged parts and its own data as one
-word at the lane and word it names. Software writes parts 0, 1, 2 and 3 of a
-word in that order. The staging register and the parameter registers reset to
-0 on a fabric reset, once the core side has returned it.
+Writes to parts 0 to 2 of any word of a lane below L load a staging register.
+A write to part 3 commits the three staged parts and its own data as one word
+at the lane and word it names. A commit leaves the staging register as it was.
+Software writes parts 0, 1, 2 and 3 of a word in that order. The staging
+register and the parameter registers reset to 0 on a fabric reset, once the
+core side has returned it.
 
 A table read reads the word afresh from the macro and returns the addressed
 part. The macro contents are not reset.
@@ -369,9 +391,16 @@ Where requests meet
    * - core reset and a table access in progress
      - ERROR; a write that was given its cycle before the reset may have been
        written
-   * - core reset and an apply in progress
+   * - core reset and an ``APPLY`` write still waiting for the core
+     - ERROR once the fabric side sees the reset, never OKAY; the core's
+       parameters are 0 after the reset
+   * - core reset and an apply answered OKAY, not yet carried out
      - the apply is dropped, ``apply_pending`` falls, the core's parameters
        reset to 0
+   * - fabric reset and an apply in progress (pending, or its ``APPLY`` write
+       waiting for the core)
+     - no response to a waiting ``APPLY``; the apply is carried out with the
+       whole set, or dropped
    * - fabric reset and a table access in progress
      - no response (the master is reset too); a write that reached the core may
        or may not be written, with its whole word, never a part
@@ -384,8 +413,9 @@ Where requests meet
      - a table access or apply is served once ``core_in_reset`` is 0, and
        answers ERROR before that
    * - first column beat after the core reset ends
-     - not accepted on the first edge (``col_ready`` low), accepted from the
-       second
+     - ``col_ready`` rises on the fifth ``clk`` edge after ``rst_n`` rises
+       (sixth if the pin is sampled late); the first beat transfers on the
+       sixth edge (seventh)
 
 Resets
 ------

@@ -145,12 +145,17 @@ Runs
        commit, mid-row with stalls and gaps, during a stall with ``pix_ready``
        low, in 24 cycles around write-backs, with an apply pending, with a
        beat waiting as it ends, followed after 0 to 7 ``hclk`` cycles by a
-       table read and APPLY, a long reset, and in ``test_mode``.
+       table read and APPLY, a long reset, and in ``test_mode``. Then an
+       APPLY swept over the 2nd to 9th ``hclk`` edges after a 16-cycle
+       ``rst_n`` falls, with the fall at nine ``hclk`` phases (72 trials), each
+       with one set applied and the next written.
      - The next accesses return the right words; a cut row restarts at beat 0;
        after a reset in a stall no pixel leaves and words rewritten during the
        stall keep their values; the dropped apply leaves the parameters at 0;
        table reads, staging writes and APPLY refused in reset; the reset
-       reaches ``col_ready`` sooner in ``test_mode``.
+       reaches ``col_ready`` sooner in ``test_mode``; each APPLY of the sweep
+       that answers OKAY is followed by the new set in the next row, each
+       ERROR by the set at zero, and both outcomes occur.
      - DR-4, DR-5, DR-8, DR-13
      -
    * - ``+test=reset_fabric +seed=7``
@@ -209,19 +214,19 @@ entry of ``bench.plusargs`` in ``design.json``.
      - result
    * - ``+test=workload``
      - 100
-     - 1.0
+     - 1.1
      - pass
    * - ``+test=stalls +seed=1``
      - 101
-     - 1.3
+     - 1.5
      - pass
    * - ``+test=bubbles +seed=2``
      - 101
-     - 1.5
+     - 1.9
      - pass
    * - ``+test=table +seed=3``
      - 180
-     - 1.8
+     - 2.6
      - pass
    * - ``+test=apply +seed=4``
      - 110
@@ -229,34 +234,34 @@ entry of ``bench.plusargs`` in ``design.json``.
      - pass
    * - ``+test=commit +seed=5``
      - 111
-     - 1.2
+     - 2.0
      - pass
    * - ``+test=adapt_busy``
      - 103
      - 1.8
      - pass
    * - ``+test=reset_core +seed=6``
-     - 163
-     - 1.4
+     - 226
+     - 3.9
      - pass
    * - ``+test=reset_fabric +seed=7``
      - 112
-     - 1.0
+     - 1.2
      - pass
    * - ``+test=reset_both +seed=8``
-     - 109
-     - 2.1
+     - 107
+     - 1.9
      - pass
    * - ``+test=reset_replay +seed=9``
      - 92
-     - 0.7
+     - 1.1
      - pass
    * - ``+test=corners +seed=10``
      - 162
-     - 2.4
+     - 2.5
      - pass
 
-The twelve runs took 17.8 s of simulation together, against a limit of 40 s.
+The twelve runs took 23.0 s of simulation together, against a limit of 40 s.
 
 Loading a full table over AHB takes 74 us of each run, so most of the simulated
 time is spent before the first row.
@@ -264,16 +269,26 @@ time is spent before the first row.
 Coverage and mutants
 --------------------
 
-With these runs, ``signoff run signoff/hdr_stitch.toml --only coverage,mutants``
-(run ``func`` in runs/) reports 98.7% of the RTL's lines and 97.8% of its branches reached, and 30 of
-30 drawn mutants and 18 of 20 control mutants caught. An earlier draw also
-left a survivor that holds the ``haddr[14]`` bit at 0 in the lane limit
-compare, which cannot move a lane number across 8, so it changes nothing.
-The sign-off configuration sets no mutant keys (no kept module and no extra
-bench), so the draw is the default one and the twelve runs above are its only
-stimulus. The two control survivors are left as they are, because no stimulus
-at the ports can reach them, and their equivalence proofs did not finish.
+With these runs, ``signoff run signoff/hdr_stitch.toml --only
+lock,design,bench,coverage,mutants`` (run ``func-1.3`` in runs/) reports 99.6%
+of the RTL's lines and 98.7% of its branches reached, and 28 of 30 drawn
+mutants and 18 of 20 control mutants caught. The sign-off configuration sets
+no mutant keys (no kept module and no extra bench), so the draw is the default
+one and the twelve runs above are its only stimulus. The four survivors are
+left as they are, because no stimulus at the ports can reach them in a
+two-state simulation, and no equivalence proof of them was run or finished.
 
+- ``haddr[14]`` held at 0 in the lane limit compare, which cannot move a lane
+  number across 8, so it changes nothing.
+- The taken pair's term in ``core_down`` (``~taken_settled`` held at 0). The
+  core clears its taken toggle on the edge on which its clear begins, no
+  later than the edge on which ``core_in_reset`` falls, and the two cross
+  through synchronisers of the same length, so the fabric side never sees
+  ``core_in_reset`` low with the taken pair unequal. With a late sample on
+  one synchroniser they can part by one ``hclk`` cycle, and an ``APPLY``
+  compares the pair only after its first wait state, so the term decides
+  nothing there either; it is kept as the guard that the other toggle pairs
+  have.
 - A lost reset of the sequencer read tag (``read_tag`` in lane 7). In reset
   the ready copy is 0, so no sequencer read is issued and the tag is 0 from
   the second edge of the reset on. The tag feeds only the word capture flag,
@@ -286,7 +301,7 @@ at the ports can reach them, and their equivalence proofs did not finish.
   address phase is taken, so the register keeps its value until the core has
   captured it.
 
-The runs below are those whose stimulus exercises the two survivors. Every
+The runs below are those whose stimulus exercises the two control survivors. Every
 lane takes a beat in every accepted cycle, so lane 7 sees the same sequencer
 reads as the others. With either mutant in place every run passed, and none
 of them changed a port.
