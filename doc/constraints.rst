@@ -72,6 +72,25 @@ each delay refers to the register clock pin nearest the mean arrival, at every
 corner. The flow therefore reads ``func.sdc`` during placement and again after
 clock tree synthesis, with the variable set.
 
+The column bus and the pixel bus are budgeted in the frame of the
+requirements, where the readout's and the ISP's registers are clocked 350 ps
+after their clock pin at SS (requirements, clock insertion delay). This
+block's reference register is clocked earlier, so ``func.sdc`` adds
+``readout_offset``, 50 ps, to the setup budgets of ``col_valid``,
+``col_data`` and ``pix_ready``, and takes it from the hold budgets of
+``col_ready``, ``pix_valid`` and ``pix_data``. The offset must be at least
+350 ps less the reference register's late arrival at SS, which
+``check-port-skew`` measures on the routed database and fails on. The
+register that the mean picks moves with the layout, and on the global routes
+of run ``release-1.3`` the offset falls 16.3 ps short (README, open items).
+Hold of
+the inputs and setup of the outputs stay counted from the mean arrival: the
+frame of the requirements would make those checks easier, and the locked
+limits admit neither an input ``-min`` above 0 nor an output ``-max`` below
+the budget. The same offset stands at TT and FF. There both trees are faster
+than at SS, so the difference between them is smaller than at SS, and the
+fixed offset leaves output hold on the safe side.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,7 +103,7 @@ clock tree synthesis, with the variable set.
    * - column bus in
      - ``col_valid``, ``col_data``
      - ``clk``
-     - 355 ps input
+     - 355 ps + ``readout_offset`` (405 ps) input
      - 4,000 ps
      - 0
    * - column bus ready
@@ -92,17 +111,17 @@ clock tree synthesis, with the variable set.
      - ``clk``
      - 400 ps output
      - 4,000 ps
-     - 0
+     - 0 - ``readout_offset`` (-50 ps) in ``func``, 0 in ``shift``
    * - pixel bus out
      - ``pix_valid``, ``pix_data``
      - ``clk``
      - 400 ps output
      - 4,000 ps
-     - 0
+     - 0 - ``readout_offset`` (-50 ps) in ``func``, 0 in ``shift``
    * - pixel bus ready
      - ``pix_ready``
      - ``clk``
-     - 445 ps input
+     - 445 ps + ``readout_offset`` (495 ps) input
      - 4,000 ps
      - 0
    * - AHB-Lite inputs

@@ -148,7 +148,11 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the block's registers, not
-from the clock pin (Timing constraints, section Ports). Inputs are driven by
+from the clock pin (Timing constraints, section Ports). The column bus,
+``pix_ready``, and the hold side of ``col_ready`` and the pixel bus add
+``readout_offset`` (50 ps), so that those budgets hold with the chip's
+registers at 350 ps at SS when the reference register is clocked at 300 ps or
+later (Timing constraints, section Ports). Inputs are driven by
 ``BUFx2_ASAP7_75t_R``, the clock inputs by ``BUFx4_ASAP7_75t_R``, and every
 output carries 5 fF.
 
@@ -164,7 +168,7 @@ output carries 5 fF.
    * - column bus in
      - ``col_valid``, ``col_data``
      - ``clk``
-     - 355 ps input
+     - 355 ps + 50 ps input
      - 4,000 ps
      - 0
    * - column bus ready
@@ -172,17 +176,17 @@ output carries 5 fF.
      - ``clk``
      - 400 ps output
      - 4,000 ps
-     - 0
+     - -50 ps in ``func``, 0 in ``shift``
    * - pixel bus out
      - ``pix_valid``, ``pix_data``
      - ``clk``
      - 400 ps output
      - 4,000 ps
-     - 0
+     - -50 ps in ``func``, 0 in ``shift``
    * - pixel bus ready
      - ``pix_ready``
      - ``clk``
-     - 445 ps input
+     - 445 ps + 50 ps input
      - 4,000 ps
      - 0
    * - AHB-Lite inputs
@@ -294,7 +298,8 @@ Resets
 
 Each reset is synchronised on assertion and release in its own domain
 (hdr_stitch specification, section Resets). Both clocks must run while either
-reset is low.
+reset is low. ``hclk`` may stop while the bus is idle and
+``STATUS.apply_pending`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +325,9 @@ do (run ``signoff-pass``). The handshakes between the domains are kept in phase
 by echoes of each reset, not by the lengths.
 
 After a core reset the readout must restart its row together with the block.
-``col_ready`` stays low on the first edge after the release, and a beat is
-accepted from the second. The global parameters must be applied again, and
+``col_ready`` rises on the fifth ``clk`` edge after ``rst_n`` rises (the sixth
+if the pin is sampled late), so the first beat transfers on the sixth edge
+(seventh). The global parameters must be applied again, and
 table accesses and ``APPLY`` answer ERROR until ``STATUS.core_in_reset`` reads
 0. While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
 high.

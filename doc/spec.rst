@@ -306,7 +306,8 @@ needs. The freeze holds only the sequencer's reads and the write-back, so table
 accesses go on while the ISP stalls.
 
 A lane is busy while a row is in progress (beat counter not 0), while any of its
-stages holds a beat (E0 to E12), or while its write-back is pending. Every lane
+stages holds a beat (E0 to E11, and E12 while ``pix_valid`` is high), or while
+its write-back is pending. Every lane
 sees the same beats, so only the write-back differs between lanes. The
 datapath is busy while any lane is busy.
 
@@ -349,8 +350,10 @@ Global parameters are written over AHB into registers on ``hclk``. They reach
 the lanes only through an apply request. The core carries out the apply in the
 first cycle in which the datapath is not busy and copies the whole set into
 every lane's own copy of the parameters, so a row never sees a mix of old and
-new values. From the apply request until the core acknowledges the copy, the
-apply is pending: parameter writes and a second apply request are answered with
+new values. The ``APPLY`` write is answered once the core, out of reset, has
+taken the request, which the core returns on a toggle of its own; a core reset
+seen first answers it with ERROR. From the apply request until the core
+acknowledges the copy, the apply is pending: parameter writes and a second apply request are answered with
 ERROR and change nothing, so the registers that the core copies are stable
 while it copies them. The pending state is readable in ``STATUS``.
 
@@ -368,8 +371,9 @@ parameters must be applied again.
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` and ``hclk`` are asynchronous. Every crossing uses a two-flop
-synchroniser (wrapper ``sync_2ff``) on a toggle or a level. Data that crosses is
+``clk`` and ``hclk`` are asynchronous. ``hclk`` must not run faster than
+``clk``. Every crossing uses a two-flop synchroniser (wrapper ``sync_2ff``) on
+a toggle or a level. Data that crosses is
 held stable by its sender from before the toggle until the acknowledge toggle
 returns, and is captured by the receiver under an enable that follows from its
 synchronised toggle.
@@ -386,7 +390,7 @@ synchronised toggle.
    * - table acknowledge (status, 32-bit read data)
      - ``clk`` to ``hclk``
      - acknowledge toggle, data held
-   * - apply request and acknowledge, parameter set
+   * - apply request, taken and acknowledge, parameter set
      - both
      - toggles, data held
    * - core busy
@@ -421,13 +425,15 @@ replayed request survives a reset of either side.
    * - ``rst_n`` low (core reset)
      - lanes, sequencers, write-back and parameter copies reset; beats in the
        pipeline are dropped; ``col_ready`` and ``pix_valid`` low; a table access
-       or apply in progress ends with ERROR, and a write that had already been
-       given its cycle may have been written; table and apply accesses get
-       ERROR until the core is out of reset and its handshake ends are clear
+       or an ``APPLY`` write in progress ends with ERROR, and a write that had
+       already been given its cycle may have been written; an apply already
+       answered OKAY is dropped; table and apply accesses get ERROR until the
+       core is out of reset and its handshake ends are clear
    * - ``hresetn`` low (fabric reset)
      - AHB slave, registers, staging and apply state reset; a table request that
        has reached the core is either carried out or dropped, with no response;
-       the core's datapath runs on
+       an apply in progress is carried out with the whole set, or dropped; the
+       core's datapath runs on
    * - both
      - both of the above
 
@@ -533,11 +539,12 @@ only an inverted output. The figures come from the flow's synthesis report
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41f89a3, the last change to ``rtl/``. The full
-pass to GDS called for no RTL change: setup at SS closed by repair in the
-flow, and every other miss lies in the clock tree or the layout. From the
-freeze on, an RTL change needs a reason from a report, a review or a failing
-test, recorded in runs/ with the change.
+The RTL was frozen at commit 41f89a3. From the freeze on, an RTL change needs
+a reason from a report, a review or a failing test, recorded in runs/ with
+the change. Release 1.3 made two (runs/release-1.3.rst): the ``APPLY``
+handshake of commit b892a39, for a bench sweep that failed, and the beat
+counter's kept increment of commit c470aae, for the ``col_valid`` path of
+run ``probe``. Commit c470aae is the last change to ``rtl/``.
 
 Release 1.0
 -----------
@@ -558,26 +565,12 @@ routes (runs/closure.rst, Slew); the RTL is unchanged.
 ECO 1: hold margin at the fast corner
 -------------------------------------
 
-A flat top level on this kit reads hold inside a block 4 to 6 ps worse than
-the block alone, and release 1.1 meets hold at FF by +1.2 ps. ECO 1 gives the
-block at least +5 ps of hold slack at FF in both modes, as a timing ECO on the
-routed database of release 1.1. It adds hold buffers on the capture side of
-the short paths, in free sites of their own lane's area, moves and removes no
-cell of the start, and keeps the clock tree, the pins, their order and the
-outline, so insertion delay and port-register skew stay as they were. Setup
-must stay met at every corner, and no path may lose setup slack below the
-release's worst. The function is unchanged: the RTL, the release 1.1
-constraints and its flow scripts stay as they are, and ``make`` rebuilds the
-release database from them before the ECO runs on it.
-
-The ECO has its own sign-off configuration, ``signoff/hdr_stitch_eco1.toml``.
-It includes the locked limits and the release configuration's modes, macro,
-crossings, allowances and inserted scan, and adds a ``[frozen]`` table
-against the release 1.1 database (logic, placement, clock tree, pins, pin
-order and outline; the filler of the start may give way) and its goals:
-hold slack at FF of at least 5 ps in ``func`` and ``shift``, setup slack of
-at least 0 at every corner, and no start cell moved. The flow is described
-in doc/flow.rst and the trial on the release database in runs/eco1.rst.
+ECO 1 is a timing ECO on the routed database of release 1.1 that gives the
+block at least +5 ps of hold slack at FF in both modes, with hold buffers
+only and every cell of the start in place (runs/eco1.rst). It is release 1.2
+and is not part of release 1.3, which meets the same goal in its own flow.
+Its scripts and its sign-off configuration stay in ``eco/`` and run from a
+checkout of commit d160ac1.
 
 Release 1.2
 -----------
@@ -590,3 +583,12 @@ ECO database, so the design is signed off.
 Hold at FF is +5.8 ps in both modes, and setup, insertion delay and
 port-register skew are those of release 1.1. The RTL and the function are
 unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 is being built in run ``release-1.3`` (runs/release-1.3.rst) and
+is not yet signed off. It changes the ``APPLY`` handshake, the port budgets of the column and pixel
+buses and the beat counter's increment, and is a full run with the flow's
+hold margin for the goal of +5 ps at FF.
+

@@ -376,3 +376,44 @@ stage that gives the figure.
      - -
      - release-1.2.rst (``.ci/run``: 8 passed, 24 min 11 s, beside the
        release run)
+   * - ``probe``
+     - d160ac1 with the readout frame (offset 48 ps) in ``func.sdc``, before
+       the APPLY and beat counter changes; build variant ``probe``
+     - global route
+     - -4.8 (report on the global routes)
+     - -19.4
+     - -4.7 (FF, global routes)
+     - 0
+     - -
+     - 13,087
+     - release-1.3.rst (Trial run probe)
+   * - ``func-1.3``
+     - c470aae's sources
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.3.rst (Function); doc/verification.rst
+   * - ``frame70``
+     - c9d9f13 with ``readout_offset`` 70 ps, in a clean clone
+     - global route, stopped by GRT-0228 in the setup repair
+     - -63.8 (start of the repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.3.rst (Run frame70)
+   * - ``release-1.3``
+     - c470aae's stage inputs, built stage by stage in the working checkout
+     - post-route ECO (running)
+     - +1.8 (extraction, before the ECO)
+     - 0
+     - -1.6 (FF, before the ECO)
+     - 0
+     - 0 (router)
+     - -
+     - release-1.3.rst
