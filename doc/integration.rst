@@ -347,9 +347,29 @@ clocks then shift at up to 100 MHz, the reset synchronisers are bypassed so
 that the reset pins reach the registers directly, every clock gate is open and
 the SRAMs are held deselected. Outside test both pins are held low.
 
-The path from ``scan_en`` to the flops and clock gates is timed in neither
-mode, so the tester must leave enough time between the last shift edge and
-the capture edge. There is no capture mode, so the capture cycle is not timed.
+``scan_en`` is a constant in both modes, so ``make report-test-mode`` times it
+from its pin at SS, with the derates and port driver of the constraints and
+the clock propagated (scripts/scan_enable.sdc). It gives the time that the
+farthest scan flop and the farthest clock gate need between ``scan_en``
+changing at its pin and the capture edge at the clock pin, setup time
+included. It has not yet run on a final database of release 1.3. On the
+global-route database of trial run ``probe``, with placement estimates, it
+gave 1,496.3 ps to a scan flop and 1,508.7 ps to a clock gate. After the last
+shift edge the tester must leave at least the larger figure of the released
+database, plus its own skew between ``scan_en`` and the clock, before the
+capture edge, and as long again after the capture edge before the next shift
+edge.
+
+There is no capture mode, and hold between ``clk`` and ``hclk`` is dropped in
+both modes, so a capture that pulses both clocks on one edge is checked
+nowhere. Each capture pulse must therefore clock one domain only. Where a
+pattern pulses both clocks together, the registers that take data from the
+other clock must be masked: on ``clk`` the lanes' parameter copies, the core
+side's request fields and apply and table handshake registers and the first
+stage of each of its synchronisers, and on ``hclk`` ``hrdata``,
+``hreadyout``, ``hresp``, the slave's serve state and the first stage of each
+of its synchronisers (1,113 and 41 registers in run ``probe``). ``make
+report-test-mode`` lists them.
 
 Power
 -----

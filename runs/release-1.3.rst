@@ -106,11 +106,23 @@ logs' write times.
      - 0 markers after 7 iterations (14,821, 1,635, 785, then to 0), 3 h
        1 min, beside run ``frame70`` for its first 75 minutes
    * - post-route ECO
-     - running
+     - stopped at 00:45
      - on the extraction: setup at SS +1.8 ps, hold at FF -1.6 ps (1
-       endpoint under 0, 16 under 8 ps); 13 hold buffers added, no setup
-       repair needed; the route of the changed nets was in its first
-       iteration when this record was written
+       endpoint under 0, 16 under 8 ps); 13 hold buffers inserted (15 cells
+       new or resized, 30 nets to route again, one restart for a pin left
+       without an access point); the detailed route of the ECO's first
+       iteration took 53 min 13 s and ended with 1,300 markers, and the
+       second stood at 20% with 1,301 after 10 min, when the run was
+       stopped
+
+The ECO's detailed route starts from the whole routed database, so its
+first iteration works over every region of the die and rips up wires that
+had no marker; its 1,300 markers came from those. The design has 4,406 hold
+buffers after the ECO's repair, 354 of them from the global-route repair at
+a margin of 10 ps. ECO 1 met the same task on release 1.1 with the route of
+``eco/route.tcl``, which holds every other wire as special wiring (12 min in
+release 1.2). No final database, view, own check or ``signoff run`` of
+release 1.3 was made.
 
 On the global routes the reference register was clocked at 283.7 ps late at
 SS, so ``readout_offset`` would need 66.3 ps there, and the worst

@@ -409,7 +409,7 @@ stage that gives the figure.
      - release-1.3.rst (Run frame70)
    * - ``release-1.3``
      - c470aae's stage inputs, built stage by stage in the working checkout
-     - post-route ECO (running)
+     - post-route ECO (stopped in its detailed route)
      - +1.8 (extraction, before the ECO)
      - 0
      - -1.6 (FF, before the ECO)
