@@ -129,3 +129,45 @@ SS, so ``readout_offset`` would need 66.3 ps there, and the worst
 ``col_valid`` path was +10.8 ps at 50 ps (lane 7 ``ram_we``); the beat
 counter's paths were +35.5 ps or more.
 
+Trial eco-held
+--------------
+
+Trial ``eco-held`` ran ECO 1's stages (``eco/eco1.mk``, by ``make -f Makefile
+-f eco/eco1.mk eco1`` with ``ECO1_START`` set to this run's ``5_2_route.odb``
+and ``ECO1_SETUP_MARGIN`` 2, the start's setup slack rounded up) in the
+build variant ``eco1``. It is not part of the flow and not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - extraction of the start
+     - 1 min 12 s
+     -
+   * - hold step (``eco/hold.tcl``, margin 8 ps)
+     - 4 min 5 s
+     - 13 hold buffers, 15 cells added, none moved or resized; 30 nets to
+       route; estimated hold at FF +8.1 ps
+   * - route (``eco/route.tcl``)
+     - 4 min 21 s
+     - 31 nets routed with 87,693 held, 0 markers in the first attempt
+   * - finish, GDS, extraction and report
+     - 11 min 59 s
+     -
+
+Its report (``eco1_timing.txt``, extraction of the result), in excerpt::
+
+   func  SS  setup WNS     1.8 ps, endpoints below 5 ps    8  hold WNS    11.4 ps
+   func  TT  setup WNS   114.5 ps, endpoints below 5 ps    0  hold WNS    14.1 ps
+   func  FF  setup WNS   155.1 ps, endpoints below 5 ps    0  hold WNS     4.9 ps, endpoints below 5 ps    1
+   shift SS  setup WNS   219.2 ps  hold WNS    11.4 ps
+   shift TT  setup WNS   371.7 ps  hold WNS    14.1 ps
+   shift FF  setup WNS   457.6 ps  hold WNS     4.9 ps, endpoints below 5 ps    1
+
+The held-wire route closes the ECO in minutes where the flow's own route did
+not close in 63 min. Hold at FF comes out at +4.9 ps, 0.1 ps under the goal,
+so the margin of 8 ps on estimated wires is not enough on this layout. No
+views, own checks or ``signoff run`` were made on it.
+

@@ -417,3 +417,14 @@ stage that gives the figure.
      - 0 (router)
      - -
      - release-1.3.rst
+   * - ``eco-held``
+     - 439142e, ECO 1's stages on ``release-1.3``'s ``5_2_route.odb``,
+       build variant ``eco1``
+     - ECO to GDS and its timing report
+     - +1.8
+     - 0
+     - +4.9 (FF)
+     - -
+     - 0 (router, 1 attempt)
+     - -
+     - release-1.3.rst (Trial eco-held)
