@@ -104,7 +104,7 @@ logs' write times.
    * - detailed route
      - 23:20:20
      - 0 markers after 7 iterations (14,821, 1,635, 785, then to 0), 3 h
-       1 min, beside run ``frame70`` for its first 75 minutes
+       1 min, beside run ``frame70`` from 20:51 to 21:35
    * - post-route ECO
      - stopped at 00:45
      - on the extraction: setup at SS +1.8 ps, hold at FF -1.6 ps (1
