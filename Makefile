@@ -117,20 +117,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_3_scan_restitch.odb \
 report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(1) \
 	REPORT_STAGE=$(1) REPORT_PARASITICS=$(2)
 
-$(FLOW_REPORTS)/timing_4_cts.txt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,report_cts,flow/report_timing.tcl $(CLOCK_SCRIPTS))
+$(FLOW_REPORTS)/timing_4_cts.txt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,report_cts,flow/report_timing.tcl $(CLOCK_SCRIPTS),post-route ECO)
 	$(call report,4_cts,placement)
 
 # routing
 route: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/timing_5_1_grt.txt
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,global_route,flow/global_route.tcl $(CLOCK_SCRIPTS))
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,global_route,flow/global_route.tcl $(CLOCK_SCRIPTS),post-route ECO)
 	$(call stage,global_route,5_1_global_route)
 
 $(FLOW_REPORTS)/timing_5_1_grt.txt: $(FLOW_RESULTS)/5_1_grt.odb \
-	$(call stamp,report_grt,flow/report_timing.tcl $(CLOCK_SCRIPTS))
+	$(call stamp,report_grt,flow/report_timing.tcl $(CLOCK_SCRIPTS),post-route ECO)
 	$(call report,5_1_grt,global_route)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,detail_route,flow/detail_route.tcl)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,detail_route,flow/detail_route.tcl,post-route ECO)
 	$(call stage,detail_route,5_2_detail_route)
 
 # final database, netlist, GDS, picture and figures

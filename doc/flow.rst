@@ -76,14 +76,37 @@ Stages
      - ``flow/detail_route.tcl``
      - ``5_2_route.odb``
      - TritonRoute, antenna check
-   * - post-route ECO
+   * - post-route ECO, repair (rounds 1 to 3)
      - ``flow/eco.tcl``
-     - ``5_3_eco.odb``
-     - extraction; only where setup misses or hold at a corner is under
-       ``ECO_HOLD_GOAL`` (5 ps): hold repair to ``ECO_HOLD_MARGIN`` (8 ps),
-       then setup repair, on the extracted parasitics, new and resized cells
-       legalised, their nets routed again. Slew and capacitance misses are reported; their repair
-       is off (``ECO_REPAIR_ELECTRICAL``, runs/eco.rst)
+     - ``5_3_ecoN_grt.odb``
+     - extraction of the round's input (the routed database, then the
+       previous round's result); only where setup misses or hold at a corner is under
+       ``ECO_HOLD_GOAL`` (5 ps): hold repair to ``ECO_HOLD_MARGIN`` (10 ps),
+       keeping ``ECO_HOLD_SETUP_MARGIN`` (2 ps) of setup slack, then setup
+       repair, on the extracted parasitics; new and resized cells legalised
+       with every other cell locked, the wires of their nets removed and
+       those nets routed globally. Slew and capacitance misses are reported;
+       their repair is off (``ECO_REPAIR_ELECTRICAL``, runs/eco.rst)
+   * - post-route ECO, repair (last round)
+     - ``flow/eco_hold_fix.tcl``
+     - ``5_3_eco4_grt.odb``
+     - on the previous round's extraction, a ``BUFx2_ASAP7_75t_L`` in front
+       of each endpoint still under ``ECO_HOLD_GOAL`` at either corner with
+       at least 30 ps of setup slack; the hold repair of the earlier rounds
+       times the nets that it examines on placement estimates, and can read
+       such an endpoint above its margin (runs/release-1.3.rst)
+   * - post-route ECO, route (each round)
+     - ``flow/eco_route.tcl``
+     - ``5_3_ecoN_route.odb``
+     - detailed route of the nets without wires, with every other wire held
+       as special wiring, ``ECO_ROUTE_ITERATIONS`` (8) passes an attempt;
+       the held nets at the markers left are released and the next attempt
+       starts from the repaired database, up to five attempts
+   * - post-route ECO, report (each round)
+     - ``flow/eco_report.tcl``
+     - ``5_3_ecoN.odb``, then ``5_3_eco.odb``
+     - extraction of the result, setup and hold at both corners; every
+       round's figures in the report ``eco.txt``
    * - finish
      - ``flow/finish.tcl``, ORFS ``do-gds``
      - ``6_final.odb``, ``6_final.gds``
@@ -103,9 +126,11 @@ build. Its scripts stay in ``eco/`` with its sign-off configuration
 configuration lies in ``signoff/``. runs/eco1.rst describes its stages and the
 reasons for their form.
 
-A stage is run again when the content of its scripts, of the settings up to its
-section of ``flow/config.mk`` or of the constraints changes, not when a file's
-date changes. Each stage keeps the SHA-256 of those inputs in
+A stage is run again when the content of its scripts, of the settings in
+``flow/config.mk`` up to the section after its own, or of the constraints
+changes, not when a file's date changes. The routing stages stop before the
+post-route ECO's section, so a change of the ECO's settings runs the ECO again
+and not the route. Each stage keeps the SHA-256 of those inputs in
 ``build/flow/stamps/STAGE.hash``, which is rewritten only when the digest
 differs, and depends on that file. A fresh checkout therefore reuses the
 databases that are still valid.
@@ -177,7 +202,13 @@ diameter. In the first pass one leaf net ran 61 um on M3 to a single stitch
 register of lane 4, whose clock pin saw 65 ps of slew at TT against the 60 ps
 limit. Every register more than ``CLOCK_LEAF_REACH`` (25 um) from its leaf
 driver moves to the leaf net of the same branch whose driver is nearest, when
-that one is nearer. Branches that still arrive
+that one is nearer. That leaves a register whose whole branch lies far from it,
+and leaf nets with many sinks: on the routed database of run ``release-1.3``,
+46 clock pins on three leaf nets were over 55 ps at TT, the worst 80.7 ps at a
+register 100 um from its leaf driver and 79.1 ps on a leaf net of 44 sinks. The
+post-route ECO times clock-pin slew at TT on each extraction and splits every
+leaf net with a pin over ``ECO_CLOCK_SLEW_LIMIT`` (55 ps) between its driver
+and a copy of it fed from the same net, the sinks grouped by place. Branches that still arrive
 early get pad buffers behind their gate or branch buffer, in three rounds
 aimed at the 85th percentile of the branch arrivals.
 

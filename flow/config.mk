@@ -66,10 +66,22 @@ export GRT_SLEW_MARGIN = 25
 
 # routing and finish
 export FILLER_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-# the routed database is repaired where hold at a corner is under ECO_HOLD_GOAL (ps), to
-# ECO_HOLD_MARGIN, which allows for the estimated wires of the new cells (runs/eco1.rst)
+
+# post-route ECO
+# The routed database is repaired where hold at a corner is under ECO_HOLD_GOAL (ps), to
+# ECO_HOLD_MARGIN, which allows for the estimated wires of the new cells: in trial eco-held a
+# margin of 8 ps came out of the extraction at +4.9 ps (runs/runs.rst). The hold buffers leave at
+# least ECO_HOLD_SETUP_MARGIN (ps) of setup slack on the paths that they lengthen.
 export ECO_HOLD_GOAL = 5
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_SETUP_MARGIN = 2
+# Clock nets with a pin over ECO_CLOCK_SLEW_LIMIT (ps) at TT on the extraction are split between
+# their driver and a copy of it (flow/eco.tcl): the specification's 60 ps, less 5 ps for the
+# estimate of the new wires.
+export ECO_CLOCK_SLEW_LIMIT = 55
+# route passes of each ECO route attempt, after which the held nets at the markers left are
+# released for the next attempt (flow/eco_route.tcl)
+export ECO_ROUTE_ITERATIONS = 8
 # slew and capacitance repair in the ECO (off: its route did not converge, runs/eco.rst), and its
 # margin in percent below the limits, for the wires that it adds (flow/eco.tcl)
 export ECO_REPAIR_ELECTRICAL = 0

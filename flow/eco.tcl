@@ -1,51 +1,18 @@
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# Post-route ECO, first session of round ECO_ROUND: repair of the database ECO_INPUT, the routed
+# database in the first round and the previous round's result after it. A round can leave an
+# endpoint under the goal where a new buffer changed a net whose other loads it did not repair:
+# that net is then timed on an estimate until it is routed and extracted, so the next round
+# starts from the extraction of the result.
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+read_db $::env(RESULTS_DIR)/$input.odb
 set ::clock_tree_built 1
 source $::env(DESIGN_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set block [ord::get_db_block]
 
-# extracted parasitics
-# The SPEF is read into each corner on its own: read once for both, it left hold at the fast
-# corner off the sign-off figure.
-proc read_parasitics { name } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
-proc report_slack { label } {
-  set report [open $::env(REPORTS_DIR)/eco.txt a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set line [format "%-7s %-4s" $label $corner]
-    foreach {check side} {setup max hold min} {
-      with_output_to_variable ends [list report_checks -path_delay $side -scenes $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end]
-      append line [format "  %s WNS %6.1f ps, TNS %8.1f ps, %4d endpoints" $check \
-        [expr { 1e12 * [sta::worst_slack_scene $scene $side] }] \
-        [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene $side] }] [regexp -all {VIOLATED} $ends]]
-    }
-    puts $report $line
-    puts $line
-  }
-  # slew and capacitance limits over both corners, as the sign-off's electrical check reads them
-  set line [format "%-7s both  pins over the slew limit %d, over the capacitance limit %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $report $line
-  puts $line
-  close $report
-}
-
-proc hold_buffers { block } {
-  set count 0
-  foreach inst [$block getInsts] {
-    if { [string match hold* [$inst getName]] } {
-      incr count
-    }
-  }
-  return $count
-}
+source $::env(DESIGN_DIR)/eco_slack.tcl
 
 # each net's pins, with the master and place of their cells
 proc net_pins { block } {
@@ -65,23 +32,19 @@ proc net_pins { block } {
   return $pins
 }
 
-# parasitics of the routed database
-# Extraction rewrites the wires of every net, and the router then finds close to a million
-# markers in wires that it had left clean. So the routed database is extracted in a session of
-# its own, and this one extracts only after its database is written.
-file delete $::env(REPORTS_DIR)/eco.txt
-exec env CHECK_ODB=$::env(RESULTS_DIR)/5_2_route.odb CHECK_SPEF=$::env(RESULTS_DIR)/5_2_route.spef \
-  CHECK_RCX_RULES=$::env(RCX_RULES) $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
-  $::env(DESIGN_DIR)/../scripts/extract_parasitics.tcl >& $::env(LOG_DIR)/5_3_eco_extract.log
-read_parasitics 5_2_route
+# parasitics of the routed database, extracted in a session of their own (flow/eco_slack.tcl)
+file delete $::eco_report
+extract_apart $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$input.spef $::env(LOG_DIR)/5_3_eco${round}_extract.log
+read_parasitics $::env(RESULTS_DIR)/$input.spef
 report_slack before
+set slow_clocks [clock_slew_apart $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$input.spef \
+  $::env(REPORTS_DIR)/eco${round}_clock_slew.txt $::env(LOG_DIR)/5_3_eco${round}_clock_slew.log]
 
-# A repair reroutes across the whole die: the router's first pass over the block took 20 minutes
-# for 22 nets, and a pin left without access (DRT-1231) starts it again. So the routed database
-# is edited only where it misses setup at a corner, or has less hold than the goal of
-# ECO_HOLD_GOAL (or misses slew or capacitance, where their repair is on); the margins apply to
-# that repair.
-set missed 0
+# Each edit costs a detailed route of the nets that it touches (flow/eco_route.tcl), so the
+# routed database is edited only where it misses setup at a corner, has less hold than the goal of
+# ECO_HOLD_GOAL, has a clock pin over ECO_CLOCK_SLEW_LIMIT at TT (or misses slew or capacitance,
+# where their repair is on); the margins apply to that repair.
+set missed [expr { [llength $slow_clocks] > 0 }]
 foreach corner {slow fast} {
   foreach {side goal} [list max 0 min [expr { $::env(ECO_HOLD_GOAL) * 1e-12 }]] {
     if { [sta::worst_slack_scene [sta::find_scene $corner] $side] < $goal } {
@@ -96,17 +59,16 @@ set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_v
 if { $electrical > 0 && $::env(ECO_REPAIR_ELECTRICAL) } {
   set missed 1
 } elseif { $electrical > 0 } {
-  set report [open $::env(REPORTS_DIR)/eco.txt a]
+  set report [open $::eco_report a]
   puts $report "slew or capacitance missed on $electrical pins: not repaired, ECO_REPAIR_ELECTRICAL is 0"
   close $report
 }
 if { !$missed } {
-  set report [open $::env(REPORTS_DIR)/eco.txt a]
-  puts $report "setup met and hold at least $::env(ECO_HOLD_GOAL) ps at both corners, nothing else to repair: the routed database is kept as it is"
+  set report [open $::eco_report a]
+  puts $report "setup met, hold at least $::env(ECO_HOLD_GOAL) ps at both corners and no clock pin over $::env(ECO_CLOCK_SLEW_LIMIT) ps at TT, nothing else to repair: the database is kept as it is"
   close $report
-  puts [exec cat $::env(REPORTS_DIR)/eco.txt]
-  write_db $::env(RESULTS_DIR)/5_3_eco.odb
-  exec cp $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_3_eco.spef
+  puts [exec cat $::eco_report]
+  write_db $::env(RESULTS_DIR)/5_3_eco${round}_grt.odb
   exit
 }
 set hold_before [hold_buffers $block]
@@ -129,9 +91,124 @@ if { $electrical > 0 && $::env(ECO_REPAIR_ELECTRICAL) } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 unset_dont_touch $::reference_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 set_dont_touch $::reference_cells
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+
+# clock nets over the slew limit
+# The tree builder left some leaf nets with many sinks or with a register far from the rest: in
+# run release-1.3 a leaf buffer drove 44 clock pins (79.1 ps at TT) and another a register 100 um
+# away (80.7 ps). Each such net keeps the sinks of one of two groups (two-means on the sinks'
+# places), and a copy of its driver, fed from the same net and placed among the other group,
+# takes the rest, so both groups keep the arrival of one buffer level. The sinks changed nets
+# after the hold repair, so the next round times them on the extraction.
+proc place_of { inst } {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+proc two_means { points } {
+  # seeds: the point farthest from the first, and the point farthest from that one
+  set a [lindex $points 0]
+  foreach seed {0 1} {
+    set best -1
+    foreach point $points {
+      set d [expr { abs([lindex $point 0] - [lindex $a 0]) + abs([lindex $point 1] - [lindex $a 1]) }]
+      if { $d > $best } {
+        set best $d
+        set far $point
+      }
+    }
+    if { $seed == 0 } {
+      set a $far
+    } else {
+      set b $far
+    }
+  }
+  set centres [list $a $b]
+  for { set pass 0 } { $pass < 20 } { incr pass } {
+    set groups {{} {}}
+    foreach point $points {
+      set d0 [expr { abs([lindex $point 0] - [lindex $centres 0 0]) + abs([lindex $point 1] - [lindex $centres 0 1]) }]
+      set d1 [expr { abs([lindex $point 0] - [lindex $centres 1 0]) + abs([lindex $point 1] - [lindex $centres 1 1]) }]
+      lset groups [expr { $d1 < $d0 }] end+1 $point
+    }
+    set next {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr { $sx + [lindex $point 0] }]
+        set sy [expr { $sy + [lindex $point 1] }]
+      }
+      set n [expr { max(1, [llength $group]) }]
+      lappend next [list [expr { $sx / $n }] [expr { $sy / $n }]]
+    }
+    if { $next eq $centres } {
+      break
+    }
+    set centres $next
+  }
+  return [list $groups $centres]
+}
+set split_count 0
+foreach row $slow_clocks {
+  lassign $row name pin slew
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2 } {
+    set report [open $::eco_report a]
+    puts $report "clock net $name: not split (no buffer driver, or fewer than two sinks)"
+    close $report
+    continue
+  }
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list {*}[place_of [$iterm getInst]] $iterm]
+  }
+  lassign [two_means $points] groups centres
+  # the copy takes the group whose centre lies farther from the driver
+  lassign [place_of $driver] dx dy
+  set far_group 0
+  set far_distance -1
+  foreach group $groups centre $centres index {0 1} {
+    set d [expr { abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy) }]
+    if { [llength $group] > 0 && $d > $far_distance } {
+      set far_group $index
+      set far_distance $d
+    }
+  }
+  set moved_sinks [lindex $groups $far_group]
+  if { [llength $moved_sinks] == 0 || [llength $moved_sinks] == [llength $sinks] } {
+    continue
+  }
+  incr split_count
+  set copy [odb::dbInst_create $block [$driver getMaster] eco${round}_clock_$split_count]
+  lassign [lindex $centres $far_group] cx cy
+  $copy setLocation [expr { round($cx) }] [expr { round($cy) }]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block eco${round}_clock_net_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach point $moved_sinks {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set report [open $::eco_report a]
+  puts $report [format "clock net %s (%s ps at %s): %d of its %d sinks to a copy of %s at %.1f %.1f um" $name $slew $pin \
+    [llength $moved_sinks] [llength $sinks] [$driver getName] [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }]]
+  close $report
+}
+global_connect
 
 # legalise new and resized cells only
 set locked {}
@@ -163,66 +240,13 @@ dict for {name pins} [net_pins $block] {
   }
   dict set changed $name 1
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco${round}.rpt
 
 set hold_after [hold_buffers $block]
-set report [open $::env(REPORTS_DIR)/eco.txt a]
+set report [open $::eco_report a]
 puts $report "cells new or resized: $edited, nets routed again: [dict size $changed]"
 puts $report "hold buffers: $hold_before before, $hold_after after, [expr { $hold_after - $hold_before }] added"
 close $report
 
-if { $edited == 0 && [dict size $changed] == 0 } {
-  puts "nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_3_eco.odb
-  exec cp $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_3_eco.spef
-  exit
-}
-
-# detailed route
-# A new cell can leave a pin of an untouched net beside it without an access point, and the
-# router then stops with DRT-1231. That net loses its wires too and the route starts again.
-set attempts 0
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  set stranded [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
-  if { !$failed } {
-    break
-  }
-  if { [incr attempts] > 3 || [llength $stranded] == 0 } {
-    error $message
-  }
-  foreach {line pin} $stranded {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    puts "unrouting [$net getName] for $pin"
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set markers [drt::detailed_route_num_drvs]
-set report [open $::env(REPORTS_DIR)/eco.txt a]
-puts $report "router markers: $markers, DRT-1231 restarts: $attempts"
-close $report
-
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
-
-# parasitics of the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
-read_parasitics 5_3_eco
-report_slack after
-puts [exec cat $::env(REPORTS_DIR)/eco.txt]
-if { $markers > 0 } {
-  error "$markers router markers remain after the ECO route"
-}
+# the held-wire detailed route of the nets without wires follows in flow/eco_route.tcl
+write_db $::env(RESULTS_DIR)/5_3_eco${round}_grt.odb
