@@ -80,10 +80,14 @@ block's reference register is clocked earlier, so ``func.sdc`` adds
 ``col_data`` and ``pix_ready``, and takes it from the hold budgets of
 ``col_ready``, ``pix_valid`` and ``pix_data``. The offset must be at least
 350 ps less the reference register's late arrival at SS, which
-``check-port-skew`` measures on the routed database and fails on. The
-register that the mean picks moves with the layout, and on the global routes
-of run ``release-1.3`` the offset falls 16.3 ps short (README, open items).
-Hold of
+``check-port-skew`` measures on the routed database and fails on. On the
+final database of run ``release-1.3`` that register is clocked at 309.5 ps
+late at SS, so the offset must be at least 40.5 ps. The register that
+the mean picks moves with the layout, and the global routes read it earlier
+than the extraction does: 283.7 ps against 306.0 ps on release 1.3's routed
+database. The budgets use this frame because the requirements balance the
+readout and the ISP to 350 ps, and the block's own registers are not at 350
+ps. Hold of
 the inputs and setup of the outputs stay counted from the mean arrival: the
 frame of the requirements would make those checks easier, and the locked
 limits admit neither an input ``-min`` above 0 nor an output ``-max`` below

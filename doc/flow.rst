@@ -271,7 +271,11 @@ Each buffer drives only its own net (``clkbuf_4_5__f_X`` drives
 ``clknet_4_5__leaf_X`` and ``clkbuf_4_0_0_X`` drives ``clknet_4_0_0_X``), and
 that net has no other pin. A net with one pin is not routed, so these are 20 of
 the 21 drivers that every SPEF read of the database reports as unannotated. The
-21st is the input port ``htrans[0]``, which the RTL does not use.
+21st is the input port ``htrans[0]``, which the RTL does not use. On the final
+database of run ``release-1.3`` 22 clock buffers drive nets without loads
+(counted in a session of their own: every buffer on a clock net whose output
+net has no other pin), among them the same kind of inner levels of the lane 0
+``even_word_clk`` and ``odd_word_clk`` trees.
 
 .. list-table:: Buffers without loads, run ``release-1.1``
    :header-rows: 1

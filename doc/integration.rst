@@ -10,15 +10,15 @@ slave on ``hclk`` at the west edge. The block is a flat ASAP7 hard macro of
 296.46 x 148.23 um, timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
 
 The views and the figures taken from them were built from the final database
-of run ``signoff-pass`` (commit a5f303e), with the parasitics of the views' own
+of run ``release-1.3`` (release 1.3), with the parasitics of the views' own
 extraction. Other figures name the run that made them.
 
 Pins
 ----
 
 Signal pins lie on the die edge, 0.192 um deep. Pins on M5 are 0.024 um wide
-and pins on M4 are 0.024 um high. Positions are given from the block's origin
-(views built from the database of run ``signoff-pass``).
+and pins on M4 are 0.024 um high. Positions are the low edges of the pins,
+from the block's origin (abstract of run ``release-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ and pins on M4 are 0.024 um high. Positions are given from the block's origin
    * - north
      - M5
      - ``col_data[191:0]``
-     - x = 36.384 to 277.224 um, lane 0 at the west end, each lane over its
+     - x = 36.432 to 277.224 um, lane 0 at the west end, each lane over its
        channel
    * - north
      - M5
      - ``col_valid``, ``col_ready``
-     - x = 148.368 and 165.072 um
+     - x = 148.464 and 165.216 um
    * - south
      - M5
      - ``pix_data[159:0]``
@@ -43,7 +43,7 @@ and pins on M4 are 0.024 um high. Positions are given from the block's origin
    * - south
      - M5
      - ``pix_valid``, ``pix_ready``
-     - x = 148.368 and 165.072 um
+     - x = 148.464 and 165.216 um
    * - west
      - M4
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[16:0]``, ``htrans[1:0]``,
@@ -76,9 +76,9 @@ path runs from an input to an output. Bits 18 and 19 of each lane of
 hdr_stitch interface specification, section Ports.
 
 The supplies are the M9 straps of the block's grid, 1.6 um wide and 10.8 um
-apart for each net, running the height of the core. In the database of run
-``rc1``, ``VDD`` has 27 straps and ``VSS`` 28. In the views of run
-``signoff-pass`` they were 21.6 um apart. The chip's M9 straps land on these.
+apart for each net, running the height of the core. In the abstract of run
+``release-1.3``, ``VDD`` has 26 straps, the first at x = 15.36 um, and ``VSS``
+27, the first at x = 12.16 um. The chip's M9 straps land on these.
 The abstract closes M1 to M9 over
 the whole die apart from the pins, so the chip routes nothing across the
 block.
@@ -116,8 +116,8 @@ The readout and the ISP are balanced to a ``clk`` insertion delay of 350 ps at
 SS. The block's own tree reaches its registers earlier. The figures below are
 late arrivals from the ``clk`` pin with the 5% late derate and the
 ``BUFx4_ASAP7_75t_R`` port driver, at the 546 registers on the column and
-pixel ports and at all 15,087 flops and 8 SRAM clock pins (views built in
-run ``release-1.1``, release 1.1, whose database is that of run ``rc3``).
+pixel ports and at all 15,088 flops and 8 SRAM clock pins (final database
+of run ``release-1.3``, ``check-insertion`` and ``check-port-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -128,21 +128,19 @@ run ``release-1.1``, release 1.1, whose database is that of run ``rc3``).
      - port registers, largest
      - all sinks, largest
    * - SS
-     - 296.6 ps
-     - 305.9 ps
-     - 321.8 ps
-     - 349.2 ps
+     - 292.3 ps
+     - 306.0 ps
+     - 324.3 ps
+     - 331.8 ps
    * - FF
-     - 208.5 ps
-     - 218.8 ps
-     - 230.0 ps
-     - 255.7 ps
+     - 206.2 ps
+     - 218.0 ps
+     - 233.3 ps
+     - 238.9 ps
 
-At SS the port registers are therefore clocked 44.1 ps ahead of the readout
-and ISP registers on average, and at least 28.2 ps ahead. Against a chip that
-assumes 350 ps on both sides, this takes that much from the setup time of the
-column bus and from the hold margin of the pixel bus, and gives it to the setup
-time of the pixel bus and the hold margin of the column bus.
+The port budgets already allow for the difference at SS: the column bus,
+``pix_ready`` and the hold side of ``col_ready`` and the pixel bus are
+budgeted with the readout's and the ISP's registers at 350 ps (Port timing).
 
 Port timing
 -----------
@@ -152,7 +150,8 @@ from the clock pin (Timing constraints, section Ports). The column bus,
 ``pix_ready``, and the hold side of ``col_ready`` and the pixel bus add
 ``readout_offset`` (50 ps), so that those budgets hold with the chip's
 registers at 350 ps at SS when the reference register is clocked at 300 ps or
-later (Timing constraints, section Ports). Inputs are driven by
+later (Timing constraints, section Ports); on the final database of run
+``release-1.3`` it is clocked at 309.5 ps. Inputs are driven by
 ``BUFx2_ASAP7_75t_R``, the clock inputs by ``BUFx4_ASAP7_75t_R``, and every
 output carries 5 fF.
 
@@ -223,8 +222,8 @@ output carries 5 fF.
 
 The standalone constraints of the views add the arrival at the register
 nearest the mean to each budget, so they give delays from the clock pins. The
-reference arrivals in ``func`` below are those of run ``signoff-pass``; the
-views built in run ``release-1.1`` carry their own in ``build/views``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
+reference arrivals in ``func`` below are those of the views of run
+``release-1.3``. ``scan_in[21]`` and ``scan_out[21]`` belong to the ``hclk``
 chain and every other scan port to ``clk``.
 
 .. list-table::
@@ -236,15 +235,54 @@ chain and every other scan port to ``clk``.
      - FF early
      - FF late
    * - ``clk``
-     - 270.1 ps
-     - 315.3 ps
-     - 191.6 ps
-     - 221.6 ps
+     - 258.8 ps
+     - 309.5 ps
+     - 186.5 ps
+     - 215.3 ps
    * - ``hclk``
-     - 96.9 ps
-     - 114.4 ps
-     - 61.6 ps
-     - 72.2 ps
+     - 102.1 ps
+     - 120.3 ps
+     - 63.9 ps
+     - 74.7 ps
+
+The worst slack through each group of ports in ``func``, in the frame of
+these budgets (the project's constraints on the final database of run
+``release-1.3`` with the views' extraction): setup at SS and hold at FF. With
+the reference register at 309.5 ps at SS, the readout's and ISP's
+registers at exactly 350 ps would give the column bus and ``pix_ready``
+9.5 ps more setup slack than listed, and ``col_ready`` and the
+pixel bus as much more hold slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - ``col_valid``
+     - +26.7 ps
+     - +21.0 ps
+   * - ``col_data``
+     - +201.2 ps
+     - +17.7 ps
+   * - ``pix_ready``
+     - +127.6 ps
+     - +32.5 ps
+   * - ``col_ready``
+     - +315.2 ps
+     - +14.0 ps
+   * - ``pix_valid``
+     - +223.5 ps
+     - +63.0 ps
+   * - ``pix_data``
+     - +284.5 ps
+     - +5.9 ps
+   * - AHB-Lite inputs
+     - +976.0 ps (``hready``)
+     - +11.5 ps (``haddr``)
+   * - AHB-Lite outputs
+     - +1,437.3 ps (``hresp``)
+     - +64.9 ps (``hrdata``)
 
 Column and pixel buses
 ----------------------
@@ -257,7 +295,7 @@ reset is beat 0 of a row. The ISP takes a pixel beat on every edge at which
 
 Without stalls the pixel of a beat accepted on edge t is taken on edge t + 13.
 The limit is 14 cycles, and the workload bench measured 13 (run
-``signoff-pass``). A row at full rate takes 512 cycles.
+``release-1.3``). A row at full rate takes 512 cycles.
 
 A low ``pix_ready`` sampled on edge n freezes the whole pipeline from edge
 n + 1, and ``pix_valid`` is low from edge n + 1 until the block runs again.
@@ -321,7 +359,7 @@ reset is low. ``hclk`` may stop while the bus is idle and
 
 No order between the two resets is required. Either may be applied alone, and
 both may overlap at any offset and release phase, as the bench's reset runs
-do (run ``signoff-pass``). The handshakes between the domains are kept in phase
+do (run ``release-1.3``). The handshakes between the domains are kept in phase
 by echoes of each reset, not by the lengths.
 
 After a core reset the readout must restart its row together with the block.
@@ -336,7 +374,7 @@ Test mode and scan
 ------------------
 
 Scan is full muxed-D scan on ``SDFH`` flops, in 22 chains of at most 744 flops
-over 15,422 flops (run ``release-1.1``). Chain 0 holds core control, chains 1 to 20
+over 15,425 flops (run ``release-1.3``). Chain 0 holds core control, chains 1 to 20
 five to each pair of lanes that share a channel, in clock-tree order. The chains run
 through the flops' inverting ``QN`` outputs, so patterns must come from the
 final netlist. No chain mixes clocks. Chain 21 runs on ``hclk`` and the others
@@ -352,13 +390,12 @@ from its pin at SS, with the derates and port driver of the constraints and
 the clock propagated (scripts/scan_enable.sdc). It gives the time that the
 farthest scan flop and the farthest clock gate need between ``scan_en``
 changing at its pin and the capture edge at the clock pin, setup time
-included. It has not yet run on a final database of release 1.3. On the
-global-route database of trial run ``probe``, with placement estimates, it
-gave 1,496.3 ps to a scan flop and 1,508.7 ps to a clock gate. After the last
-shift edge the tester must leave at least the larger figure of the released
-database, plus its own skew between ``scan_en`` and the clock, before the
-capture edge, and as long again after the capture edge before the next shift
-edge.
+included. On the final database of run ``release-1.3``, with its extraction,
+the farthest scan flop needs 2,555.5 ps and the farthest clock gate
+2,523.2 ps. After the last shift edge the tester must leave at least
+2,555.5 ps, plus its own skew between ``scan_en`` and the clock, before
+the capture edge, and as long again after the capture edge before the next
+shift edge.
 
 There is no capture mode, and hold between ``clk`` and ``hclk`` is dropped in
 both modes, so a capture that pulses both clocks on one edge is checked
@@ -368,31 +405,27 @@ other clock must be masked: on ``clk`` the lanes' parameter copies, the core
 side's request fields and apply and table handshake registers and the first
 stage of each of its synchronisers, and on ``hclk`` ``hrdata``,
 ``hreadyout``, ``hresp``, the slave's serve state and the first stage of each
-of its synchronisers (1,113 and 41 registers in run ``probe``). ``make
+of its synchronisers (1,113 and 42 registers in run ``release-1.3``). ``make
 report-test-mode`` lists them.
 
 Power
 -----
 
-Power at SS over the workload run is 82.9 mW, of which the clock takes
-24.4 mW, the eight SRAMs 26.0 mW (3.24 to 3.27 mW each) and leakage 3.6 mW
-(run ``release-1.1``). The static IR drop at that power is 1.41% on VDD and
-1.46% on VSS against a limit of 2% (run ``release-1.1``).
+Power at SS over the workload run is 82.5 mW, of which the clock takes
+24.3 mW, the eight SRAMs 26.0 mW and leakage 3.4 mW
+(run ``release-1.3``). The static IR drop at that power is 1.45% on VDD and 1.56% on VSS against a
+limit of 2% (run ``release-1.3``).
 
 Views
 -----
 
-The hand-off views are those of the ECO 1 database. ``make eco1-views``
-builds them into ``build/views/eco1/``, and ``make eco1-views-update`` copies
-the abstract and both models into ``views/``, where the sign-off of ECO 1
-compares them with each new build. ``make views`` builds the views of the
-release 1.1 database into ``build/views/``, and ``make views-update`` keeps
-its abstract and models in ``views/release-1.1/`` for the sign-off of release
-1.1. ``VIEWS_ODB`` names another database and ``VIEWS_OUT`` another folder.
-The build from the database of run ``signoff-pass`` took 3 min 34 s to 4 min
-8 s with ``make -j2``, and never holds more than two OpenROAD sessions. ECO 1
-leaves pins and outline as they were, and its abstract is identical to release
-1.1's (trial ``eco1-trial``).
+The hand-off views are those of the final database of release 1.3. ``make
+views`` builds them into ``build/views/``, and ``make views-update`` copies
+the abstract and both models into ``views/``, where the sign-off compares them
+with each new build. ``VIEWS_ODB`` names another database and ``VIEWS_OUT``
+another folder. The build from the final database of run ``release-1.3`` took
+6 min 13 s with ``make -j2``, and never holds more than two OpenROAD
+sessions.
 
 .. list-table::
    :header-rows: 1
@@ -438,10 +471,10 @@ The models are written from the routed database with the extracted
 parasitics and propagated clocks, so the clock insertion delay lies inside
 each arc. They carry no on-chip-variation derate and no clock port driver
 (which would add 10.2 ps to every arc at SS), and the chip's timing applies its
-own to them. The SS model gives 396.0 ps from ``clk`` to ``pix_data[0]`` at
-5 fF in the views of run ``signoff-pass``, of which 276.4 ps is the clock at
-the launching register; in those of run ``release-1.1`` (release 1.1) it
-gives 407.6 ps, and the FF model gives 266.7 ps.
+own to them. The SS model gives 441.7 ps from ``clk`` to ``pix_data[0]`` at
+5 fF in the views of run ``release-1.3``; on the layout, without derates,
+that path arrives at 441.4 ps, of which 281.5 ps is the clock at the
+launching register. The FF model gives 280.4 ps.
 The cell's area is the die's, and ``VDD`` and ``VSS`` are pg pins. Each
 corner's model is read in a timing run of its own. With both read as corners
 of one OpenSTA session, the FF corner took the SS arcs.
@@ -453,28 +486,27 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
-Release 1.2 (commit 469ae56, run ``release-1.2``, runs/release-1.2.rst) is
-ECO 1 on the database of release 1.1, and its views are the hand-off views. Both its sign-off configurations gave SIGNOFF PASS, with ``--release``.
-ECO 1 raised hold inside the block at FF from +1.2 to +5.8 ps in both modes,
-which covers the 4 to 6 ps that a flat top level reads worse than the block
-alone, with 0.8 ps to spare above the goal of 5 ps. Setup, the clock tree,
-the pins and the outline are unchanged, so the port budgets, the insertion
-delay (349.2 ps at SS, 0.8 ps inside 350 ps) and the port-register skew are
-those of release 1.1. The notes below on release 1.1 hold for it too.
+Release 1.3 is signed off: ``signoff run`` on the final database of run
+``release-1.3`` (runs/release-1.3.rst) gave SIGNOFF PASS with nothing pending,
+and every own check passed on that database. Its views are the hand-off views.
 
-Release 1.1 (commit e1ff75a, run ``release-1.1``) is signed off: ``make
-signoff`` from a clean checkout gave SIGNOFF PASS with nothing pending, and
-every own check passed. Setup and hold are met at SS, TT and FF in both
-modes, no pin misses a slew or capacitance limit, there is no DRC marker, the
-IR drop is 1.46%, the netlist is equivalent to the RTL, and the committed
-views equal the ones it built. Two margins are thin:
+Release 1.3's margins, from its ``signoff run`` and own checks:
 
-- Hold inside the block is +1.2 ps at FF, on a register-to-register path in
-  lane 1. Flat timing at a top level can be 4 to 6 ps worse for hold inside a
-  block than the block's own, so the chip's timing should judge the block
-  flat, with its netlist and SPEF, before it relies on the models.
-- The clock insertion delay at SS is 349.2 ps, 0.8 ps inside the 350 ps to
+- Hold at FF is +5.9 ps in ``func``, at the ``pix_data`` outputs, whose hold
+  budget carries ``readout_offset``, and +10.0 ps in ``shift``; between
+  registers inside the block it is +10.0 ps at FF in both modes (final
+  database and its extraction, timed at FF with ``func.sdc``). Flat timing at a top level can read hold inside a block 4 to
+  6 ps worse than the block alone, which the +10.0 ps covers.
+- Setup at SS is +1.8 ps in ``func``; the port budgets' slacks are in Port
+  timing above.
+- The clock insertion delay at SS is 331.8 ps, inside the 350 ps to
   which the readout and the ISP are balanced.
+- Clock-pin slew at TT is 52.0 ps at worst, against 60 ps, after
+  the post-route ECO split three leaf nets.
+
+Release 1.2 (commit 469ae56, run ``release-1.2``, runs/release-1.2.rst) was
+ECO 1 on the database of release 1.1, signed off with hold at FF +5.8 ps;
+its views are in the history at that commit.
 
 The SRAM has only a typical timing view, so paths through it are estimates
 in the models as in the block's own timing. The models cover ``func`` only.

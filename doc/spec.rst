@@ -587,8 +587,13 @@ unchanged.
 Release 1.3
 -----------
 
-Release 1.3 is being built in run ``release-1.3`` (runs/release-1.3.rst) and
-is not yet signed off. It changes the ``APPLY`` handshake, the port budgets of the column and pixel
-buses and the beat counter's increment, and is a full run with the flow's
-hold margin for the goal of +5 ps at FF.
+Release 1.3 was built from the sources and flow of commit 21b774c, stage by
+stage in the working checkout, in run ``release-1.3`` (runs/release-1.3.rst).
+It changes the ``APPLY`` handshake, the port budgets of the column and pixel
+buses and the beat counter's increment, and is a full run whose post-route
+ECO adds hold buffers, splits three leaf clock nets and routes the changed
+nets with every other wire held. Its sign-off verdict is SIGNOFF PASS with
+nothing pending, and every own check passes on its final database, so the
+design is signed off. Hold at FF is +5.9 ps in ``func`` (at the pixel bus
+outputs) and +10.0 ps in ``shift``, and setup at SS +1.8 ps.
 

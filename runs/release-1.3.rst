@@ -71,7 +71,13 @@ WNS of -63.8 ps, with ``[ERROR GRT-0228] Horizontal edge usage exceeds the
 maximum allowed. (436, 105) usage=65535 limit=3300``, an edge usage that
 wrapped below zero in the incremental global route, a fault of this
 OpenROAD version. The run was not carried further, and the offset stays at
-50 ps.
+50 ps, which covers the routed database's reference register (Readout frame,
+below). The global-route stage runs each repair inside the flow's own
+incremental route, and OpenROAD's resizer opens an incremental route of its
+own for the nets that it edits (``incrementalParasiticsBegin`` in its
+source); the stock ORFS stage keeps the two apart. That nesting is the likely
+cause. It was read in the source, not tried in a run, and the stage is
+unchanged in release 1.3, whose database it built without the fault.
 
 Run release-1.3
 ---------------
@@ -121,13 +127,13 @@ had no marker; its 1,300 markers came from those. The design has 4,406 hold
 buffers after the ECO's repair, 354 of them from the global-route repair at
 a margin of 10 ps. ECO 1 met the same task on release 1.1 with the route of
 ``eco/route.tcl``, which holds every other wire as special wiring (12 min in
-release 1.2). No final database, view, own check or ``signoff run`` of
-release 1.3 was made.
+release 1.2). The post-route ECO was then rebuilt in that form (below).
 
 On the global routes the reference register was clocked at 283.7 ps late at
-SS, so ``readout_offset`` would need 66.3 ps there, and the worst
-``col_valid`` path was +10.8 ps at 50 ps (lane 7 ``ram_we``); the beat
-counter's paths were +35.5 ps or more.
+SS, and the worst ``col_valid`` path was +10.8 ps at 50 ps (lane 7
+``ram_we``); the beat counter's paths were +35.5 ps or more. The global
+routes estimate the clock wires, and the extraction reads the same register
+later (below).
 
 Trial eco-held
 --------------
@@ -170,4 +176,160 @@ The held-wire route closes the ECO in minutes where the flow's own route did
 not close in 63 min. Hold at FF comes out at +4.9 ps, 0.1 ps under the goal,
 so the margin of 8 ps on estimated wires is not enough on this layout. No
 views, own checks or ``signoff run`` were made on it.
+
+
+Readout frame
+-------------
+
+``check-port-skew`` on the routed database ``5_2_route.odb`` with its own
+extraction (``5_2_route.spef``) found the reference register of the port
+budgets, ``g_lane[5].u_lane.u_sequencer.ram_wdata[73]``, clocked at 306.0 ps
+late at SS, the port registers' mean; 44.0 ps are needed to reach 350 ps,
+and ``readout_offset`` (50 ps) covers them with 6.0 ps to spare. The 283.7
+ps of the global routes came from the estimated clock wires. Port-register
+skew was 18.2 ps at SS, spread 32.0 ps. The final database's figures are in
+Sign-off, below.
+
+Post-route ECO
+--------------
+
+The flow's post-route ECO was rebuilt on the method of ECO 1: the repair,
+then a detailed route of the nets without wires with every other wire held
+(``flow/eco_route.tcl``), then the extraction and timing of the result.
+Its settings moved to a section of their own in ``flow/config.mk``, after
+the routing stages' section, so that they no longer enter the routing
+stages' stamps. The stamps of global route, detailed route and their reports
+changed once with that move. Those stages read none of the ECO's settings,
+so their databases were kept: the stamps were renewed and the databases'
+dates set after them by hand, once, and nothing before the ECO ran again.
+
+First form, one round
+   Hold repair to 10 ps at FF on the extraction of ``5_2_route.odb``: 153
+   hold buffers (156 cells), 312 nets to route. The held-wire route took
+   three attempts: 13 markers, then 3 after releasing 7 held nets, then 0
+   after releasing 3 clock nets; 55 min in all. On the extraction of the
+   result setup at SS stayed +1.8 ps and hold at FF was +4.9 ps, at
+   ``g_lane[0].u_lane.u_stitch.entry[1]``, +5.03 ps at the start and not
+   repaired: the repair buffered another load of its driver's net, which the
+   repair then timed on a placement estimate that read the endpoint above
+   10 ps. ``signoff run`` on that database, after its views (``--out
+   build/signoff/round1``, 39 min 36 s), gave::
+
+      SIGNOFF FAIL hdr_stitch (not signed off): 27 passed; failed: clocks, goals, record; not applicable: frozen, antenna, levels, faults
+      FAIL  clocks       14 of 16 items passed
+              fail slew/func/TT: 80.688 ps (at most 60), g_lane[7].u_lane.u_sequencer.table_error$_SDFF_PP0_/CLK; 42 of 15425 pins over
+      FAIL  goals        5 of 7 items passed
+              fail hold_slack_func_FF_ns: 0.00493 (at least 0.005)
+      FAIL  record       18 of 19 items passed
+              fail excepted_endpoints: 5244, recorded as 5240 (within 0.02)
+
+   The clock-pin slew is that of the routed database itself (80.7 ps at the
+   same pin on ``5_2_route.odb``): 46 clock pins over 55 ps at TT, on three
+   leaf nets (doc/flow.rst, Clock tree). ``record`` compares with the figures
+   of release 1.2 and is renewed by ``--record``.
+
+Rounds
+   The ECO now runs in three repair rounds and a last round
+   (``flow/eco.mk``), each on the extraction of the one before. The repair
+   rounds also split leaf clock nets with a pin over 55 ps at TT between
+   their driver and a copy of it (``flow/eco.tcl``). A round that finds setup
+   met, hold at least +5 ps at both corners and no clock pin over the limit
+   keeps its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+     - route
+     - result on its extraction
+   * - 1
+     - 156 hold buffers (159 cells); 3 clock nets split: 1 of 13 sinks
+       (80.7 ps), 20 of 44 (79.1 ps) and 14 of 22 (70.1 ps) to a copy of the
+       driver; 321 nets to route
+     - 332 nets, 3 attempts (13, 3 and 0 markers; 7 held nets, then 3 held
+       clock nets released), 53 min
+     - setup at SS +1.8 ps, hold at FF -4.2 ps on 7 endpoints, no clock pin
+       over 55 ps at TT
+   * - 2
+     - 28 hold buffers for 22 endpoints under 10 ps at FF; no clock pin over
+       55 ps; 56 nets to route
+     - 58 nets, 2 attempts (1 marker, then 0 after releasing 1 held net),
+       10 min
+     - setup at SS +1.8 ps, hold at FF +4.9 ps (``entry[1]`` as above), no
+       clock pin over 55 ps at TT
+   * - 3
+     - none: the repair read ``entry[1]`` above 10 ps on its estimate
+     - 1 net that had no wires in the input, 3 min
+     - as round 2
+   * - last
+     - ``flow/eco_hold_fix.tcl``: a ``BUFx2_ASAP7_75t_L`` in front of each
+       endpoint under +5 ps on the extraction with at least 30 ps of setup
+       slack: ``entry[1]`` (hold +4.93 ps, setup +682.6 ps)
+     - 2 nets, 1 attempt, 0 markers, 2 min
+     - setup at SS +1.8 ps, hold at FF +10.0 ps, no clock pin over 55 ps at
+       TT
+
+The hold repair times the nets that it examines on placement estimates, not
+on the extraction that the session read. A session that read round 2's
+database and its extraction, then ran the same hold repair, showed it:
+``entry[1]`` at +4.93 ps before; the repair found it, inserted nothing, and
+read +12.28 ps after, with the driver's net (to ``_120681_`` and a scan input
+65 um away) at 14.03 fF of wire in place of the extracted 11.16 fF. The last
+round therefore buffers the endpoints still under the goal directly. It was
+added after round 3. ``flow/eco.mk`` changed with it, and so did the stamps of
+rounds 1 to 3, whose scripts did not change: those stamps were renewed and
+their databases' dates set after them by hand, and only the last round ran.
+
+Sign-off
+--------
+
+The final database is ``5_3_eco.odb`` of the last round with filler
+(``make finish``, 5 min 41 s with its GDS, picture and report). ``make -j2
+views`` built the views in 6 min 13 s and ``make views-update`` copied the
+abstract and models into ``views/``. Beside the views, every own check ran on
+``6_final.odb`` and its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - PASS: outline as frozen, 54.3% at the floorplan, 55.0% placed
+   * - ``check-insertion``
+     - PASS: 331.8 ps at SS (flops; SRAMs 228.4 ps), ``hclk`` 130.7 ps
+   * - ``check-port-skew``
+     - PASS: 18.3 ps at SS, 15.2 ps at FF; reference register
+       ``g_lane[4].u_lane.u_sequencer.odd_word[124]`` at 309.5 ps, 40.5 ps
+       needed, ``readout_offset`` 50 ps
+   * - ``check-slvt``
+     - PASS: 9.41% (8,154 cells)
+   * - ``check-xprop``
+     - PASS on the final netlist and the RTL
+   * - ``check-scan``
+     - PASS: 22 chains, 15,425 scan flops, longest 744, 2,112 bits shifted
+   * - ``check-own-selftest``
+     - every check rejected its damaged input
+   * - ``report-test-mode``
+     - ``scan_en`` 2,555.5 ps to the farthest scan flop
+       (``g_lane[7].u_lane.u_sequencer.ram_wdata[59]``), 2,523.2 ps to the
+       farthest clock gate; 1,113 registers on ``clk`` and 42 on ``hclk``
+       take data across the clocks
+
+``signoff run signoff/hdr_stitch.toml --record`` on that build (24 min 6 s)::
+
+   SIGNOFF PASS hdr_stitch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote runs/signoff.csv; the rows of ECO 1's configuration, which is no
+longer in ``signoff/``, were taken out of the file. Its figures: setup
++1.8 / +113.4 / +154.4 ps in ``func`` at SS / TT / FF and +219.0 ps in
+``shift`` at SS; hold +23.9 / +16.6 / +5.9 ps in ``func`` and +23.9 / +16.6 /
++10.0 ps in ``shift``; clock-pin slew at TT 52.0 ps; port skew 16.9 ps;
+power 82.5 mW; IR drop 1.45% on VDD and 1.56% on VSS; 0 DRC markers beyond
+the 58,567 in rules that stock blocks break too; 86,681 cells, 13,205.3 um2,
+57.6%. The worst hold at FF in ``func`` is at the ``pix_data`` outputs; between
+registers it is +10.0 ps (a session at FF on the final database). The
+post-route ECO's own report read +10.0 ps at FF in ``func`` as well, so it
+does not see the outputs' hold as the sign-off does; why was not looked into.
 

@@ -408,14 +408,15 @@ stage that gives the figure.
      - -
      - release-1.3.rst (Run frame70)
    * - ``release-1.3``
-     - c470aae's stage inputs, built stage by stage in the working checkout
-     - post-route ECO (stopped in its detailed route)
-     - +1.8 (extraction, before the ECO)
+     - c470aae's stage inputs to detailed route, then the post-route ECO of
+       21b774c, built stage by stage in the working checkout
+     - sign-off
+     - +1.8
      - 0
-     - -1.6 (FF, before the ECO)
+     - +10.0
      - 0
-     - 0 (router)
-     - -
+     - 0 (router and sign-off)
+     - 13,205
      - release-1.3.rst
    * - ``eco-held``
      - 439142e, ECO 1's stages on ``release-1.3``'s ``5_2_route.odb``,
@@ -428,3 +429,14 @@ stage that gives the figure.
      - 0 (router, 1 attempt)
      - -
      - release-1.3.rst (Trial eco-held)
+   * - ``eco-one-round``
+     - ``release-1.3``'s routed database with the post-route ECO in one
+       round of hold repair (not kept)
+     - ``signoff run`` (SIGNOFF FAIL: clocks, goals, record)
+     - +1.8
+     - 0
+     - +4.9
+     - 0
+     - 0 (router and sign-off)
+     - 13,202
+     - release-1.3.rst (Post-route ECO)
