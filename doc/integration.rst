@@ -488,7 +488,7 @@ Sign-off and margins
 
 Release 1.3 is signed off: ``signoff run`` on the final database of run
 ``release-1.3`` (runs/release-1.3.rst) gave SIGNOFF PASS with nothing pending,
-and every own check passed on that database. Its views are the hand-off views.
+also with ``--release``, and every own check passed on that database. Its views are the hand-off views.
 
 Release 1.3's margins, from its ``signoff run`` and own checks:
 

@@ -593,7 +593,7 @@ It changes the ``APPLY`` handshake, the port budgets of the column and pixel
 buses and the beat counter's increment, and is a full run whose post-route
 ECO adds hold buffers, splits three leaf clock nets and routes the changed
 nets with every other wire held. Its sign-off verdict is SIGNOFF PASS with
-nothing pending, and every own check passes on its final database, so the
-design is signed off. Hold at FF is +5.9 ps in ``func`` (at the pixel bus
+nothing pending, in ``--record`` and ``--release`` runs, and every own check
+passes on its final database, so the design is signed off. Hold at FF is +5.9 ps in ``func`` (at the pixel bus
 outputs) and +10.0 ps in ``shift``, and setup at SS +1.8 ps.
 

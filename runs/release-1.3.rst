@@ -203,16 +203,15 @@ changed once with that move. Those stages read none of the ECO's settings,
 so their databases were kept: the stamps were renewed and the databases'
 dates set after them by hand, once, and nothing before the ECO ran again.
 
-First form, one round
+First form, one round (run ``eco-one-round``)
    Hold repair to 10 ps at FF on the extraction of ``5_2_route.odb``: 153
    hold buffers (156 cells), 312 nets to route. The held-wire route took
    three attempts: 13 markers, then 3 after releasing 7 held nets, then 0
    after releasing 3 clock nets; 55 min in all. On the extraction of the
    result setup at SS stayed +1.8 ps and hold at FF was +4.9 ps, at
    ``g_lane[0].u_lane.u_stitch.entry[1]``, +5.03 ps at the start and not
-   repaired: the repair buffered another load of its driver's net, which the
-   repair then timed on a placement estimate that read the endpoint above
-   10 ps. ``signoff run`` on that database, after its views (``--out
+   repaired: the hold repair timed its driver's net on a placement estimate
+   that read the endpoint above 10 ps (below, after the rounds). ``signoff run`` on that database, after its views (``--out
    build/signoff/round1``, 39 min 36 s), gave::
 
       SIGNOFF FAIL hdr_stitch (not signed off): 27 passed; failed: clocks, goals, record; not applicable: frozen, antenna, levels, faults
@@ -332,4 +331,12 @@ the 58,567 in rules that stock blocks break too; 86,681 cells, 13,205.3 um2,
 registers it is +10.0 ps (a session at FF on the final database). The
 post-route ECO's own report read +10.0 ps at FF in ``func`` as well, so it
 does not see the outputs' hold as the sign-off does; why was not looked into.
+
+``signoff run signoff/hdr_stitch.toml --release --out build/signoff/release``
+on the same build, with the new runs/signoff.csv (27 min 57 s)::
+
+   SIGNOFF PASS hdr_stitch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release (``"release": true``) with nothing left
+unrun, and ``record`` passed all 19 items against the recorded figures.
 
