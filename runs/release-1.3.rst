@@ -340,3 +340,11 @@ on the same build, with the new runs/signoff.csv (27 min 57 s)::
 Its report marks the run as a release (``"release": true``) with nothing left
 unrun, and ``record`` passed all 19 items against the recorded figures.
 
+
+CI
+--
+
+``.ci/run`` on a clean clone of f35c3cb with an empty HOME and ``CI=true``
+gave ``ci: 8 passed, 0 failed`` in 33 min 4 s, while the ``--release`` run
+above shared the machine. The later commits change only README.rst, doc/ and
+runs/.
