@@ -486,9 +486,12 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
-Release 1.3 is signed off: ``signoff run`` on the final database of run
-``release-1.3`` (runs/release-1.3.rst) gave SIGNOFF PASS with nothing pending,
-also with ``--release``, and every own check passed on that database. Its views are the hand-off views.
+``signoff run`` on the final database of run ``release-1.3``
+(runs/release-1.3.rst) gave SIGNOFF PASS with nothing pending, also with
+``--release``, and every own check passed on that database. That database
+was built stage by stage in the working checkout, not by one ``make
+signoff`` run from a clean checkout, so release 1.3 is not signed off (README,
+status). Its views are the hand-off views.
 
 Release 1.3's margins, from its ``signoff run`` and own checks:
 
