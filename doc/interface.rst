@@ -175,9 +175,12 @@ While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
 high, as AHB requires. A transfer whose address phase falls on the first edges
 after ``hresetn`` rises is held with ``hreadyout`` low until the slave leaves
 reset and is then served normally. The slave leaves reset once its
-synchroniser and the core's echo release it: by the fifth ``hclk`` edge after
-``hresetn`` rises when every synchroniser samples promptly, and by the eighth
-when they sample late.
+synchroniser and the core's echo release it. At the rated clocks that is by
+the fifth ``hclk`` edge after ``hresetn`` rises when every synchroniser samples
+promptly, and by the ninth when they sample late; at any allowed clocks it is
+within 4 ``hclk`` plus 8 ``clk`` cycles after ``hresetn`` rises, or 5 ``hclk``
+plus 4 ``clk`` cycles where that is longer, and within 7 ``hclk`` plus 10
+``clk`` cycles when the synchronisers sample late.
 
 Registers
 ~~~~~~~~~
@@ -271,9 +274,11 @@ that was last applied ("Global parameters and apply" in the specification).
 - An ``APPLY`` write waits until the core, out of reset, has taken the
   request, and then answers OKAY. A core in reset takes nothing, and the
   fabric side sees a core reset only some cycles after ``rst_n`` falls, so an
-  ``APPLY`` that meets a core reset answers ERROR once the fabric side sees it.
-  An ``APPLY`` answered OKAY is carried out unless a core reset starts after
-  it.
+  ``APPLY`` that meets a core reset answers ERROR once the fabric side sees it,
+  or OKAY if the core took the request before its reset acted (on the first
+  four ``clk`` edges after ``rst_n`` falls, five if the pin is sampled late).
+  An ``APPLY`` answered OKAY is carried out unless the core's reset acts after
+  the core has taken it.
 - ``apply_pending`` rises on the edge that ends the first wait state of the
   ``APPLY`` write and falls when the core has copied the set. It also falls on
   a core reset, which drops the apply.
@@ -281,8 +286,12 @@ that was last applied ("Global parameters and apply" in the specification).
   so it lags the core by a few cycles.
 - ``core_in_reset`` is 1 from the fabric side's view of a core reset until
   both toggle pairs of the request and apply channels stand equal again after
-  it, which is less than six ``hclk`` cycles after ``rst_n`` rises. Table
-  accesses, staging writes and ``APPLY`` answer ERROR meanwhile.
+  it. At the rated clocks a ``STATUS`` read whose address phase is on the
+  fourth ``hclk`` edge after ``rst_n`` rises, or later, reads it as 0 (the
+  fifth when the synchronisers sample late); at any allowed clocks a read at
+  least 4 ``hclk`` plus 3 ``clk`` cycles after ``rst_n`` rises does (6 ``hclk``
+  plus 3 ``clk`` cycles when they sample late). Table accesses, staging writes
+  and ``APPLY`` answer ERROR meanwhile.
 - ``OVL_K`` takes one wait state, because ``hwdata`` is not known on the
   address edge and an ERROR response needs ``hreadyout`` low in its first
   cycle.
@@ -392,8 +401,10 @@ Where requests meet
      - ERROR; a write that was given its cycle before the reset may have been
        written
    * - core reset and an ``APPLY`` write still waiting for the core
-     - ERROR once the fabric side sees the reset, never OKAY; the core's
-       parameters are 0 after the reset
+     - ERROR once the fabric side sees the reset, or OKAY if the core took the
+       request before its reset acted (on the first four ``clk`` edges after
+       ``rst_n`` falls, five if the pin is sampled late), and the reset then
+       drops the apply; the core's parameters are 0 after the reset either way
    * - core reset and an apply answered OKAY, not yet carried out
      - the apply is dropped, ``apply_pending`` falls, the core's parameters
        reset to 0

@@ -425,9 +425,10 @@ replayed request survives a reset of either side.
    * - ``rst_n`` low (core reset)
      - lanes, sequencers, write-back and parameter copies reset; beats in the
        pipeline are dropped; ``col_ready`` and ``pix_valid`` low; a table access
-       or an ``APPLY`` write in progress ends with ERROR, and a write that had
-       already been given its cycle may have been written; an apply already
-       answered OKAY is dropped; table and apply accesses get ERROR until the
+       in progress ends with ERROR, and a write that had already been given its
+       cycle may have been written; an ``APPLY`` write in progress ends with
+       ERROR, or with OKAY if the core took its request before its reset acted;
+       an apply already answered OKAY is dropped; table and apply accesses get ERROR until the
        core is out of reset and its handshake ends are clear
    * - ``hresetn`` low (fabric reset)
      - AHB slave, registers, staging and apply state reset; a table request that
