@@ -486,12 +486,11 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
-``signoff run`` on the final database of run ``release-1.3``
-(runs/release-1.3.rst) gave SIGNOFF PASS with nothing pending, also with
-``--release``, and every own check passed on that database. That database
-was built stage by stage in the working checkout, not by one ``make
-signoff`` run from a clean checkout, so release 1.3 is not signed off (README,
-status). Its views are the hand-off views.
+``make signoff`` on a clean clone of release 1.3 (run ``clean-1.3``,
+runs/release-1.3.rst) gave SIGNOFF PASS with every own check passing, in a
+run resumed once at the views and with the lock compared in a run of its own
+(README, status). Its final database and views are byte for byte those of
+run ``release-1.3``, and its views are the hand-off views.
 
 Release 1.3's margins, from its ``signoff run`` and own checks:
 

@@ -340,6 +340,78 @@ on the same build, with the new runs/signoff.csv (27 min 57 s)::
 Its report marks the run as a release (``"release": true``) with nothing left
 unrun, and ``record`` passed all 19 items against the recorded figures.
 
+Clean-checkout run
+------------------
+
+Run ``clean-1.3`` took a clean clone of commit d10a157 under /var/cache, with
+an empty build folder and the flow's 8 threads, and ran ``make signoff``
+from 08:46:54 on 2026-12-28. Times are from its log and the logs' write
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - result
+   * - synthesis
+     - 08:53:20
+     -
+   * - floorplan
+     - 08:57:03
+     -
+   * - placement
+     - 09:02:14
+     -
+   * - clock tree and its repair
+     - 09:10:09
+     -
+   * - global route with repair
+     - 09:22:56
+     - as run ``release-1.3``
+   * - detailed route
+     - 12:00:07
+     - 0 markers after 7 iterations (23,004, 2,489, 1,146, 26, 1, 1, 0),
+       2 h 37 min
+   * - post-route ECO, rounds 1 to 3 and last
+     - 13:49:28
+     - route attempts as in Post-route ECO, above: 3, 2, 1 and 1
+   * - finish and GDS
+     - 13:53:14
+     -
+   * - final timing report
+     - 13:58:35
+     -
+
+Every result file from synthesis to ``6_final.odb``, ``6_final.def`` and
+``6_final.v`` is byte for byte that of run ``release-1.3``, except
+``5_1_grt.odb`` (12 bytes; its global-route log is the same but for run
+times) and the SPEF files, which differ in their date line. ``6_final.gds``
+differs only in the date stamps of its library and structure records (read
+record by record with those fields cleared). At 14:05, while it wrote the
+FF timing view, the end of the working session stopped the run.
+
+``make signoff`` started again in the same clone at 14:50:27 found
+``finish`` up to date, built the views, ran ``signoff run
+signoff/hdr_stitch.toml`` and the own checks, and ended with status 0 at
+15:56:49 (1 h 6 min)::
+
+   SIGNOFF PASS hdr_stitch: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` was not applicable because the clone's folder had no copy of the
+signoff lock beside it. After the run, ``signoff run signoff/hdr_stitch.toml
+--only lock --out build/signoff/lock`` in the same clone, with the lock in
+place, passed ``lock`` (2 of 2 items). ``record`` passed all 19 items against
+runs/signoff.csv, and the run's figures are those of Sign-off, above: setup
++1.8 ps at SS and hold +5.9 ps at FF in ``func``, 82.45 mW, 13,205 um2 of
+cells. Every own check passed (``check-floorplan``, ``check-insertion``
+331.8 ps, ``check-port-skew`` 18.3 ps at SS and 15.2 ps at FF with the
+reference register at 309.5 ps, ``check-slvt`` 9.41%, ``check-xprop``,
+``check-scan``, and ``check-own-selftest``, in which every check rejected
+its damaged input). Its views (``hdr_stitch.lef``, ``hdr_stitch_ss.lib``,
+``hdr_stitch_ff.lib``) are byte for byte those in ``views/``, and its layout
+picture is runs/routed.png.
+
 
 CI
 --

@@ -440,3 +440,14 @@ stage that gives the figure.
      - 0 (router and sign-off)
      - 13,202
      - release-1.3.rst (Post-route ECO)
+   * - ``clean-1.3``
+     - d10a157, ``make signoff`` in a clean clone, resumed once at the views
+     - sign-off (SIGNOFF PASS; ``lock`` not applicable, passed in a run of
+       its own)
+     - +1.8
+     - 0
+     - +5.9 (``pix_data`` outputs)
+     - 0
+     - 0 (router and sign-off)
+     - 13,205
+     - release-1.3.rst (Clean-checkout run)
