@@ -486,10 +486,9 @@ corners because the platform has one set of extraction rules.
 Sign-off and margins
 --------------------
 
-``make signoff`` on a clean clone of release 1.3 (run ``clean-1.3``,
-runs/release-1.3.rst) gave SIGNOFF PASS with every own check passing, in a
-run resumed once at the views and with the lock compared in a run of its own
-(README, status). Its final database and views are byte for byte those of
+One ``make signoff`` run on a clean clone of release 1.3 (run
+``clean-1.3b``, runs/release-1.3.rst) gave SIGNOFF PASS with every own check
+passing, so release 1.3 is signed off (README, status). Its final database and views are byte for byte those of
 run ``release-1.3``, and its views are the hand-off views.
 
 Release 1.3's margins, from its ``signoff run`` and own checks:

@@ -595,9 +595,9 @@ buses and the beat counter's increment, and is a full run whose post-route
 ECO adds hold buffers, splits three leaf clock nets and routes the changed
 nets with every other wire held. Its sign-off verdict is SIGNOFF PASS with
 nothing pending, in ``--record`` and ``--release`` runs, and every own check
-passes on its final database. ``make signoff`` on a clean clone of commit
-d10a157 (run ``clean-1.3``) rebuilt the same final database and gave SIGNOFF
-PASS with every own check passing, in a run resumed once at the views and
-with the lock compared in a run of its own (README, status). Hold at FF is +5.9 ps in ``func`` (at the pixel bus
+passes on its final database. One ``make signoff`` run on a clean clone of
+commit d10a157 (run ``clean-1.3b``) rebuilt the same final database and gave
+SIGNOFF PASS with every own check passing, so the design is signed off
+(README, status). Hold at FF is +5.9 ps in ``func`` (at the pixel bus
 outputs) and +10.0 ps in ``shift``, and setup at SS +1.8 ps.
 

@@ -340,8 +340,8 @@ on the same build, with the new runs/signoff.csv (27 min 57 s)::
 Its report marks the run as a release (``"release": true``) with nothing left
 unrun, and ``record`` passed all 19 items against the recorded figures.
 
-Clean-checkout run
-------------------
+Clean-checkout runs
+-------------------
 
 Run ``clean-1.3`` took a clean clone of commit d10a157 under /var/cache, with
 an empty build folder and the flow's 8 threads, and ran ``make signoff``
@@ -411,6 +411,44 @@ reference register at 309.5 ps, ``check-slvt`` 9.41%, ``check-xprop``,
 its damaged input). Its views (``hdr_stitch.lef``, ``hdr_stitch_ss.lib``,
 ``hdr_stitch_ff.lib``) are byte for byte those in ``views/``, and its layout
 picture is runs/routed.png.
+
+Run ``clean-1.3b`` took another clean clone of commit d10a157 under
+/var/cache, with the signoff lock beside it, and ran ``make signoff`` once,
+from 14:50:28 to 22:13:53 on 2026-12-28 (7 h 23 min, status 0), with the flow's 8
+threads. Until 15:57 it shared the machine with the resumed ``clean-1.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - result
+   * - global route with repair
+     - 15:43
+     - as run ``release-1.3``
+   * - detailed route
+     - 18:29:26
+     - 0 markers after 7 iterations (23,004, 2,489, 1,146, 26, 1, 1, 0)
+   * - post-route ECO, rounds 1 to 3 and last
+     - 20:36:30
+     - route attempts 3, 2, 1 and 1, as in ``clean-1.3``
+   * - finish and GDS
+     - 20:40:23
+     -
+
+The result files compared (every one up to the ECO's first global route,
+the held-net lists of ECO rounds 1 and 2, ``5_3_eco.odb``, ``6_final.odb``,
+``6_final.def`` and ``6_final.v``) are byte for byte those of run
+``release-1.3``, except ``5_1_grt.odb`` and the SPEF files as above; the
+GDS differs only in its date stamps, and the views and the layout picture
+are byte for byte those in ``views/`` and runs/routed.png.
+
+Its verdict::
+
+   SIGNOFF PASS hdr_stitch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` passed all 19 items against runs/signoff.csv, with the figures of
+Sign-off, above. Every own check passed (``check-floorplan``, ``check-insertion``, ``check-port-skew``, ``check-slvt``, ``check-xprop``, ``check-scan``, and ``check-own-selftest``, in which every check rejected its damaged input), with the figures of Sign-off, above.
 
 
 CI

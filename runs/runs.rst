@@ -450,4 +450,14 @@ stage that gives the figure.
      - 0
      - 0 (router and sign-off)
      - 13,205
-     - release-1.3.rst (Clean-checkout run)
+     - release-1.3.rst (Clean-checkout runs)
+   * - ``clean-1.3b``
+     - d10a157, one ``make signoff`` in a clean clone with the lock beside it
+     - sign-off (SIGNOFF PASS, 30 passed)
+     - +1.8
+     - 0
+     - +5.9 (``pix_data`` outputs)
+     - 0
+     - 0 (router and sign-off)
+     - 13,205
+     - release-1.3.rst (Clean-checkout runs)
