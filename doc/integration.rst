@@ -366,8 +366,10 @@ After a core reset the readout must restart its row together with the block.
 ``col_ready`` rises on the fifth ``clk`` edge after ``rst_n`` rises (the sixth
 if the pin is sampled late), so the first beat transfers on the sixth edge
 (seventh). The global parameters must be applied again, and
-table accesses and ``APPLY`` answer ERROR until ``STATUS.core_in_reset`` reads
-0. While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
+table accesses and ``APPLY`` answer ERROR up to and including the edge of the
+first ``STATUS`` read of ``core_in_reset`` as 0, and are served from the next
+``hclk`` edge on (hdr_stitch interface specification, section Registers).
+While ``hresetn`` is low the bus must hold ``htrans`` at IDLE and ``hready``
 high.
 
 Test mode and scan

@@ -160,7 +160,8 @@ that meets a core reset, which gets it when the fabric side sees the reset.
      - OKAY, or ERROR for an unmapped address
    * - table write, parts 0 to 2
      - 0
-     - OKAY (staging only), ERROR while ``core_in_reset`` is 1
+     - OKAY (staging only), ERROR after a core reset until accesses are
+       served again (``core_in_reset`` in Registers)
    * - table write, part 3
      - until the core answers
      - OKAY when written, ERROR when refused
@@ -270,7 +271,8 @@ that was last applied ("Global parameters and apply" in the specification).
 
 - A write to a parameter register, or to ``APPLY``, while ``apply_pending`` is 1
   answers ERROR and changes nothing.
-- A write to ``APPLY`` while ``core_in_reset`` is 1 answers ERROR.
+- A write to ``APPLY`` after a core reset answers ERROR until accesses are
+  served again (``core_in_reset`` below).
 - An ``APPLY`` write waits until the core, out of reset, has taken the
   request, and then answers OKAY. A core in reset takes nothing, and the
   fabric side sees a core reset only some cycles after ``rst_n`` falls, so an
@@ -291,7 +293,14 @@ that was last applied ("Global parameters and apply" in the specification).
   fifth when the synchronisers sample late); at any allowed clocks a read at
   least 4 ``hclk`` plus 3 ``clk`` cycles after ``rst_n`` rises does (6 ``hclk``
   plus 3 ``clk`` cycles when they sample late). Table accesses, staging writes
-  and ``APPLY`` answer ERROR meanwhile.
+  and ``APPLY`` answer ERROR meanwhile and on the edge of the first ``STATUS``
+  read of 0, and are served from the next ``hclk`` edge on: at the rated
+  clocks from the fifth ``hclk`` edge after ``rst_n`` rises (the sixth when
+  the synchronisers sample late), and at any allowed clocks from 5 ``hclk``
+  plus 3 ``clk`` cycles after ``rst_n`` rises (7 ``hclk`` plus 3 ``clk``
+  cycles when they sample late). A ``STATUS`` read returns ``core_in_reset``
+  as it stands after its address edge, while an access is refused on the
+  state before that edge.
 - ``OVL_K`` takes one wait state, because ``hwdata`` is not known on the
   address edge and an ERROR response needs ``hreadyout`` low in its first
   cycle.
@@ -421,7 +430,8 @@ Where requests meet
    * - first AHB access after the fabric reset ends
      - recorded and served; never acknowledged while the slave is in reset
    * - first AHB access after the core reset ends
-     - a table access or apply is served once ``core_in_reset`` is 0, and
+     - a table access or apply is served from one ``hclk`` edge after the
+       first ``STATUS`` read of ``core_in_reset`` as 0 (Registers), and
        answers ERROR before that
    * - first column beat after the core reset ends
      - ``col_ready`` rises on the fifth ``clk`` edge after ``rst_n`` rises
